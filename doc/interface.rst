@@ -1,0 +1,289 @@
+Dahabeah-DPD interface
+======================
+
+The ``dpd`` block takes two reference streams and one observation stream, and after each adaptation it sends 32
+complex coefficients on its coefficient port. You control it through an AXI4-Lite slave and read its captures and its
+Gram memory back through a window in the register space. Everything you see at the ports is specified here. The number
+formats and the arithmetic are in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``core_clk`` divided by 2, rising edges aligned with every other rising edge of ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``s_axis_ref1_tvalid``, ``_tready``, ``_tdata``
+     - in, out, in
+     - 1, 1, 32
+     - ``core_clk``
+     - band 1 predistorter output at fs/2
+   * - ``s_axis_ref2_tvalid``, ``_tready``, ``_tdata``
+     - in, out, in
+     - 1, 1, 32
+     - ``core_clk``
+     - band 2 predistorter output at fs/2
+   * - ``s_axis_obs_tvalid``, ``_tready``, ``_tdata``
+     - in, out, in
+     - 1, 1, 32
+     - ``core_clk``
+     - observation at fs, band 1 at +fs/4 and band 2 at -fs/4
+   * - ``coef_valid``, ``coef_ready``
+     - out, in
+     - 1, 1
+     - ``core_clk``
+     - coefficient handshake
+   * - ``coef_index``
+     - out
+     - 6
+     - ``core_clk``
+     - unknown index 0 to 31, bit 5 always 0
+   * - ``coef_i``, ``coef_q``
+     - out
+     - 18, 18
+     - ``core_clk``
+     - coefficient, two's complement with 16 fractional bits
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     -
+     - address 12, data 32
+     - ``axi_clk``
+     - AXI4-Lite slave (``awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``,
+       ``bvalid``, ``bready``, ``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan clock
+     - scan shift; hold ``scan_en`` at 0 in functional mode
+
+In ``tdata``, bits 15:0 are I and bits 31:16 are Q, each two's complement with 15 fractional bits.
+
+Streams
+-------
+
+The block accepts a sample on each stream in every cycle in which ``tvalid`` and ``tready`` are both high. ``tready`` is
+high whenever the core is out of reset, so the block never stalls a stream. The sources may leave gaps by dropping
+``tvalid``. The references run at half the observation rate on average.
+
+The block numbers the samples of each stream from the first one that it accepts after a core reset. Your sources must
+follow this rule: after a core reset, observation sample 0 is the first sample of a four-sample frame of the
+observation receiver (so that the mixing sequence starts at phase 0), and reference sample ``m`` of each band belongs
+with observation sample ``2m``. A source that restarts its stream with the block's core reset meets it.
+
+When you start an adaptation, the capture starts at a sample index ``S``, which is the next multiple of 256 after the
+newest sample index of the three streams plus 4. The observation captures hold decimated samples ``S + D`` to
+``S + D + 255`` and the capture of reference ``b`` holds reference samples ``S + D - d_b`` to ``S + D - d_b + 255``,
+where ``d_b`` is that band's alignment delay and ``D`` the larger of the two. The pairing therefore does not depend on the
+cycle in which you start the adaptation.
+
+Coefficient port
+----------------
+
+After a successful solve the block sends the coefficients of indices 31 down to 0, each exactly once. ``coef_valid``
+stays high with stable ``coef_index``, ``coef_i`` and ``coef_q`` until ``coef_ready`` is high at a rising edge of
+``core_clk``. You may hold ``coef_ready`` low for any time. The solver then waits, and no coefficient is lost or repeated.
+A solve that stops on a pivot error sends no coefficient.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0 are ignored. Fields not listed read 0 and
+ignore writes. ``wstrb`` selects the bytes that a write changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44504401
+     - block identifier and version 1
+   * - 0x004
+     - ``LANES``
+     - RO
+     - ``LANES``
+     - 2:0 number of Gram lanes
+   * - 0x008
+     - ``CTRL``
+     - WO
+     - 0
+     - 0 ``START``: writing 1 starts an adaptation; reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 2:0 ``PHASE`` (0 idle, 1 capture, 2 Gram, 3 solve, 4 output); 3 ``BUSY``; 8 ``DONE``; 9 ``PIVOT_ERROR``;
+       10 ``START_REJECTED``. Bits 8 to 10 are sticky and cleared by writing 1.
+   * - 0x010
+     - ``LOADING``
+     - RW
+     - 0
+     - 31:0 diagonal loading value, FP32
+   * - 0x014
+     - ``DELAY1``
+     - RW
+     - 0
+     - 9:0 alignment delay of band 1 in reference samples
+   * - 0x018
+     - ``DELAY2``
+     - RW
+     - 0
+     - 9:0 alignment delay of band 2
+   * - 0x01C
+     - ``ERROR_COLUMN``
+     - RO
+     - 0
+     - 4:0 column of the pivot that failed
+   * - 0x020
+     - ``GRAM_CYCLES``
+     - RO
+     - 0
+     - cycles of the last Gram phase in which the pipeline ran
+   * - 0x024
+     - ``SOLVE_CYCLES``
+     - RO
+     - 0
+     - cycles of the last solve in which the pipeline ran
+   * - 0x028
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - cycles of the last adaptation in which the pipeline held
+   * - 0x02C
+     - ``ADAPT_COUNT``
+     - RO
+     - 0
+     - adaptations ended without error since the core reset
+   * - 0x030
+     - ``RB_SELECT``
+     - RW
+     - 0
+     - 3:0 macro seen in the readback window: 0 ``u_cap_ref1``, 1 ``u_cap_ref2``, 2 ``u_cap_obs1``, 3 ``u_cap_obs2``,
+       4 to 8 ``u_gram0`` to ``u_gram4``
+   * - 0x400 to 0x7FC
+     - ``RB_WINDOW``
+     - RO
+     -
+     - readback of the selected macro
+
+The cycle counters restart at the start of each adaptation and count only cycles in which ``pipe_en`` is high (or low,
+for ``STALL_CYCLES``), so host readbacks and coefficient back-pressure don't change ``GRAM_CYCLES`` or
+``SOLVE_CYCLES``.
+
+``DONE`` is set when the last coefficient has left the port. ``PIVOT_ERROR`` is set with ``ERROR_COLUMN`` when a pivot
+fails, and the adaptation then ends with no coefficient. ``BUSY`` is high from ``START`` until the adaptation ends.
+
+Readback window
+~~~~~~~~~~~~~~~
+
+For a capture macro, word ``n`` (0 to 255) reads at 0x400 + 4n. For a Gram macro, word ``n`` (0 to 127) reads its real
+part at 0x400 + 8n and its imaginary part at 0x404 + 8n. Each read of the window reads the macro once. The word layout
+of the Gram macros is given in the design plan. During an adaptation the contents change as the pipeline writes them.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Response
+     - Effect
+   * - read or write of a listed register
+     - OKAY
+     - as listed
+   * - write of a read-only register or of the window
+     - SLVERR
+     - none
+   * - read or write of an address that is not listed
+     - SLVERR
+     - none; a read returns 0
+   * - window read with ``RB_SELECT`` above 8
+     - SLVERR
+     - none; returns 0
+   * - window read of a capture macro during the capture phase
+     - SLVERR
+     - none; returns 0
+   * - transfer cut by a core reset after it was accepted
+     - SLVERR
+     - undefined, the core reset clears the registers anyway
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write and read presented in the same cycle
+     - the slave handles one transfer at a time, the write first, so the read returns the written value
+   * - ``START`` while ``BUSY``
+     - OKAY, the running adaptation goes on unchanged, ``START_REJECTED`` is set
+   * - write of ``LOADING``, ``DELAY1`` or ``DELAY2`` during an adaptation
+     - OKAY; the adaptation uses the values copied at its ``START``, and the new value applies from the next one
+   * - window read during the Gram or solve phase
+     - the pipeline holds for one cycle while the macro is read, so the result of the adaptation is unchanged
+   * - window read of a word that the pipeline writes in the same adaptation
+     - returns the old or the new value, never a mixture
+   * - ``coef_ready`` low during the solve
+     - the solve holds while the two-entry buffer is full; the coefficients are unchanged
+   * - write of ``STATUS`` in the cycle in which the block sets a bit
+     - the bit stays set
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously. The plan gives the minimum lengths: ``core_rst_n``
+must stay low for at least 8 ``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles, with both clocks
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the first clock edge after assertion
+     - While asserted and at release
+   * - ``core_rst_n`` alone
+     - ``tready`` of all three streams, ``coef_valid`` and the AXI ready outputs go low
+     - any adaptation stops, every register returns to its reset value, the sample indices restart, and a transfer that
+       was accepted is answered with SLVERR. The AXI ready outputs and ``tready`` rise again within 5 cycles of their
+       clock after release, and a transfer in the first cycle after that is handled normally.
+   * - ``axi_rst_n`` alone
+     - the AXI ready outputs go low, and ``bvalid`` and ``rvalid`` go low at the next ``axi_clk`` edge
+     - the AXI4-Lite slave returns to idle with nothing outstanding. A write whose request had reached the register block
+       takes effect, otherwise none. Configuration, the streams and any adaptation go on.
+   * - both
+     - both of the above
+     - both of the above
+
+A transfer that meets the rising edge at which a reset is asserted may or may not be accepted, as with any
+asynchronous reset. Your system should assert the stream sources' resets with the block's core reset.

@@ -1,0 +1,530 @@
+Dahabeah-DPD design plan
+========================
+
+Dahabeah-DPD adapts the coefficients of an external two-band predistorter. It captures 256 samples of each band's
+predistorter output and of the separated observation, builds a two-dimensional memory-polynomial basis, accumulates
+the joint Gram matrix and right-hand side, solves the loaded normal equations by Cholesky factorization in FP32 and
+sends 32 complex coefficients out on a valid/ready port. The block is one level, ``dpd``, closed flat on ASAP7 at
+850 MHz. This document is the specification that the RTL, the C model and the testbench are written from. The ports
+and registers are specified in the interface specification, and the review of this plan is kept in the design review
+table.
+
+Adaptation
+----------
+
+An adaptation runs in four phases that the sequencer starts in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Ends when
+   * - capture
+     - the capture controller picks a start index and fills the four capture macros
+     - all four captures hold 256 samples
+   * - Gram
+     - the Gram array runs every pass of the pass table and writes 560 FP32 entries into the Gram macros
+     - the last entry of the last pass is written
+   * - solve
+     - the solver factors the loaded matrix and runs forward and back substitution
+     - the coefficient of index 0 is pushed, or a pivot fails
+   * - output
+     - the coefficient port drains its buffer
+     - the buffer is empty
+
+The output phase overlaps the end of the solve, because back substitution hands each coefficient to the port as soon
+as it is final. Writing START while an adaptation runs has no effect on it and sets the rejected-start status bit. A
+new adaptation can start once the previous one has ended or a core reset has stopped it.
+
+At START the sequencer copies the loading value and both alignment delays. Register writes during an adaptation
+therefore take effect at the next one.
+
+Units
+-----
+
+The sizing parameter is ``LANES``, accepted from 2 to 4. Each unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``dpd``
+     - top level: unit, wrapper and macro instances, Gram macro port selection
+   * - ``stream_sink``
+     - AXI4-Stream sink register, three copies
+   * - ``band_split``
+     - quarter-rate mixing of the observation into band 1 and band 2
+   * - ``halfband_decim``
+     - 23-tap half-band filter and decimation by 2, one copy per band
+   * - ``capture_ctrl``
+     - stream indices, capture start, write addresses of the four capture macros
+   * - ``basis_gen``
+     - envelopes, kernels, the tap register, the column selects of every lane and the broadcast select
+   * - ``gram_lane``
+     - complex multiply and two 48-bit complex accumulators, ``LANES`` copies
+   * - ``gram_ctrl``
+     - pass table, sample sweep, row and column selects
+   * - ``acc_to_fp32``
+     - shadow registers, accumulator to FP32 conversion, Gram macro writes
+   * - ``solver_ctrl``
+     - diagonal loading, Cholesky factorization, forward and back substitution
+   * - ``fp32_fma``
+     - pipelined FP32 fused multiply-add
+   * - ``rsqrt_seed``
+     - seed table of the reciprocal square root
+   * - ``coef_out``
+     - FP32 to 18-bit conversion and the two-entry output buffer
+   * - ``axil_slave``
+     - AXI4-Lite protocol in the ``axi_clk`` domain
+   * - ``dpd_regs``
+     - registers, counters and readback in the ``core_clk`` domain
+   * - ``sequencer``
+     - phase control and the pipeline enable register ``pipe_en``
+   * - ``sram_sp_256x32``
+     - wrapper of one ``fakeram7_256x32`` with its read-hold register
+   * - ``sram_2p_128x64``
+     - wrapper of one ``fakeregfile_128x64`` with its read-hold register
+   * - ``clock_gate``
+     - wrapper of the integrated clock gate cell
+   * - ``reset_sync``
+     - two-stage reset synchronizer
+
+The packages ``dpd_pkg`` (shared constants and the Gram address map) and ``dpd_pass_pkg`` (the pass table, generated)
+hold no logic.
+
+Number formats
+--------------
+
+Every fixed-point narrowing rounds to nearest with ties to even and then saturates. In this document
+``rne(v, s)`` is the integer ``v`` divided by ``2**s`` with that rounding: take ``q = floor(v / 2**s)`` and the
+remainder ``r = v - q * 2**s``, and add 1 to ``q`` when ``r > 2**(s-1)``, or when ``r = 2**(s-1)`` and ``q`` is odd.
+``sat_s16`` clips to -32768 .. 32767 and ``sat_u16`` to 0 .. 65535.
+
+A sample is one 32-bit word, ``tdata[15:0]`` the in-phase part I and ``tdata[31:16]`` the quadrature part Q, both two's
+complement with 15 fractional bits. The same layout is used in the capture macros.
+
+Band separation
+~~~~~~~~~~~~~~~
+
+The observation samples are numbered ``n = 0, 1, 2, ...`` from the first sample accepted after a core reset. The
+sources must restart their streams with the reset so that observation sample 0 is the first sample of a four-sample
+frame, and reference sample ``m`` belongs with observation sample ``2m``. The interface specification states this rule
+for the SoC.
+
+Band 1 sits at +fs/4 and is mixed down by the sequence 1, -j, -1, j, and band 2 by 1, j, -1, -j, indexed by ``n mod 4``.
+The products are swaps and negations of I and Q. A negation saturates, so -32768 becomes 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``n mod 4``
+     - band 1 (I, Q)
+     - band 2 (I, Q)
+   * - 0
+     - (I, Q)
+     - (I, Q)
+   * - 1
+     - (Q, -I)
+     - (-Q, I)
+   * - 2
+     - (-I, -Q)
+     - (-I, -Q)
+   * - 3
+     - (-Q, I)
+     - (Q, -I)
+
+Half-band decimator
+~~~~~~~~~~~~~~~~~~~
+
+Each band passes a symmetric 23-tap half-band filter with these integer coefficients ``h[0]`` to ``h[22]``, whose sum
+is 32768 (unity gain at DC with 15 fractional bits)::
+
+   -147, 0, 379, 0, -792, 0, 1531, 0, -3119, 0, 10340, 16384, 10340, 0, -3119, 0, 1531, 0, -792, 0, 379, 0, -147
+
+Decimated output ``k`` uses mixed samples ``2k - 22`` to ``2k``. For I and Q separately,
+``out[k] = sat_s16(rne(sum(h[i] * x[2k - i], i = 0 .. 22), 15))``, where a sample before sample 0 counts as zero. The
+sum is exact (35 bits are enough). Decimated sample ``k`` belongs with reference sample ``k``.
+
+Alignment and capture start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three 16-bit indices count the samples accepted since the core reset: ``ref1_index``, ``ref2_index`` and the decimated
+``obs_index``. A capture is placed by these indices, never by cycles, so the pairing that a delay setting gives does
+not depend on the cycle in which the capture is armed or on the pipeline latency of the filters.
+
+When the sequencer arms the capture, the capture controller takes the largest of the three indices (compared by their
+16-bit differences, since the streams run within a few samples of each other), adds 4, and rounds up to a multiple
+of 256. This is the start index ``S``. With ``D = max(d1, d2)``:
+
+- both observation captures write decimated samples ``S + D`` to ``S + D + 255`` at addresses 0 to 255, and
+- the reference capture of band ``b`` writes reference samples ``S + D - d_b`` to ``S + D - d_b + 255``.
+
+Address ``n`` of every capture macro therefore belongs to one observation instant, and each band's reference leads its
+observation by its own delay ``d_b`` (10 bits). Because ``S`` is a multiple of 256, a stimulus that repeats every 256
+reference samples gives the same capture whenever the capture is armed. The testbench relies on this.
+
+Basis
+~~~~~
+
+For address ``n`` the basis generator reads the band samples ``y1`` and ``y2`` from the observation captures and forms
+with integer arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Definition
+   * - ``E_b``
+     - ``sat_u16(rne(I_b**2 + Q_b**2, 15))``
+   * - ``P``
+     - ``sat_u16(rne(E_1 * E_2, 15))``
+   * - kernel 0 of band ``b``
+     - ``y_b``
+   * - kernel 1
+     - ``sat_s16(rne(y_b * E_b, 15))``, for I and Q separately
+   * - kernel 2
+     - ``sat_s16(rne(y_b * E_o, 15))``, where ``o`` is the other band
+   * - kernel 3
+     - ``sat_s16(rne(y_b * P, 15))``
+
+The unknown index is ``u = 16 b' + 4 kernel + tap`` with ``b' = b - 1`` and taps 0 to 3. ``phi_u(n)`` is the kernel of
+sample ``n - tap``, and zero when ``n - tap < 0``. The tap register holds the 32 values ``phi_u(n)``, and it is cleared
+at the start of every pass.
+
+The target of the joint fit is ``t(n) = x1(n) + x2(n)``, the sum of the two captured references, 17 bits for I and Q
+without narrowing.
+
+Gram accumulation
+~~~~~~~~~~~~~~~~~
+
+The Gram entry is ``G(i, j) = sum over n of conj(phi_i(n)) * phi_j(n)`` for ``i <= j`` and the right-hand side entry
+``R(i) = sum over n of conj(phi_i(n)) * t(n)``, both exact in 48-bit complex accumulators. A Gram product is at most
+``2**31`` and a right-hand side product at most ``2**32``, so the sums need at most 42 bits and can't overflow.
+
+Each accumulator is converted to FP32 with round to nearest even and scaled by ``2**-30``, so that the stored value is in
+the same units as the samples. The exponent adjustment is exact. An accumulator of zero gives +0.
+
+The index 32 stands for the right-hand side. The augmented upper triangle has 528 Gram entries and 32 right-hand side
+entries, 560 in all. Entry ``{i, j}`` is unordered: a pass that computes ``G(a, c)`` with ``a > c`` stores its conjugate,
+which is ``G(c, a)``.
+
+Passes
+~~~~~~
+
+A pass holds each sample for two cycles and broadcasts rows ``a`` and ``b`` in turn. Lane ``l`` takes one column
+``c_l`` for the whole pass and accumulates ``G(a, c_l)`` in its first accumulator and ``G(b, c_l)`` in its second, or
+``R(a)`` and ``R(b)`` when ``c_l = 32``. A pass can leave a lane's entry unused, and then nothing is written for it. The
+pass table lists, for every pass, ``a``, ``b``, each lane's column and a valid bit for each of the ``2 * LANES`` entries.
+It is written by ``scripts/gen_pass_table.py`` into ``rtl/dpd_pass_pkg.sv`` and ``model/pass_table.h`` for every lane
+count from 2 to 4, and it covers each of the 560 entries exactly once. The C model checks the coverage and the pass
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Lower bound on passes
+     - Passes in the table
+     - Gram budget, cycles
+   * - 2
+     - 140
+     - 143
+     - 75,000
+   * - 3
+     - 94
+     - 96
+     - 50,000
+   * - 4
+     - 70
+     - 72
+     - 37,500
+
+The budget is ``150,000 / LANES`` cycles. A pass takes 512 cycles, passes run back to back, and the last pass ends with
+the conversion of its entries, which adds less than 60 cycles.
+
+Gram macro map
+~~~~~~~~~~~~~~
+
+The 32 unknowns form 8 groups of 4 taps, ``group = u / 4``. Block ``(g, h)`` with ``g <= h`` holds the entries
+``{4g + s, 4h + r}``. An off-diagonal block has 16 entries at offset ``4s + r``. A diagonal block has the 10 entries with
+``s <= r`` at offsets 0 to 9 in the order (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3), (3,3). The
+right-hand side block of group ``g`` holds ``R(4g + s)`` at offset ``s``. Each block lies whole in one macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Blocks, in address order from 0
+     - Words
+   * - ``u_gram0``
+     - off-diagonal blocks 0 to 7
+     - 128
+   * - ``u_gram1``
+     - off-diagonal blocks 8 to 15
+     - 128
+   * - ``u_gram2``
+     - off-diagonal blocks 16 to 23
+     - 128
+   * - ``u_gram3``
+     - off-diagonal blocks 24 to 27, then diagonal blocks of groups 0 to 5
+     - 124
+   * - ``u_gram4``
+     - diagonal blocks of groups 6 and 7, then right-hand side blocks of groups 0 to 7
+     - 52
+
+Off-diagonal blocks are numbered in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), 16 words each. The function
+``gram_addr`` in ``dpd_pkg`` gives the macro and address of an entry. A word holds the real part in bits 31:0 and the
+imaginary part in bits 63:32.
+
+Solver arithmetic
+~~~~~~~~~~~~~~~~~
+
+All solver arithmetic is done by one fused multiply-add ``fma(x, y, z) = x * y + z`` in FP32. Its rules:
+
+- The exact result is rounded once to 24 significant bits, to nearest with ties to even, with an unbounded exponent
+  range. A rounded result below ``2**-126`` in magnitude becomes zero of the same sign, and one of ``2**128`` or more
+  becomes infinity.
+- A subnormal input is taken as zero of its sign.
+- An exact zero result has the sign that IEEE 754 gives in round to nearest: +0, unless both the product and ``z`` are
+  zeros of negative sign.
+- A NaN input, ``0 * inf`` and ``inf - inf`` give the NaN ``0x7FC00000``. Otherwise infinities follow IEEE 754.
+
+A plain product is ``fma(x, y, -0)``. ``-x`` is ``x`` with its sign bit inverted. Operands come from the Gram macros,
+the solver's registers and the constants 0.5, 1.0 and 1.5.
+
+The FMA takes its operands into its input register in cycle ``e`` and presents the result after four further clock
+edges, so that a dependent operation can register it as an operand five cycles after its own operands were registered.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a pivot ``d`` (positive, normal, biased exponent ``E``, mantissa field ``m``) the seed is an FP32 number with sign 0,
+biased exponent ``(379 - E) / 2`` when ``E`` is odd and ``(380 - E) / 2`` when ``E`` is even, and mantissa field
+``T[p][i] << 15``. The table index is ``p = 1`` for even ``E`` and 0 for odd ``E``, and ``i = m[22:17]``. The 128
+entries are ``T[p][i] = min(255, round(256 * (2 / sqrt(c) - 1)))`` with ``c = (1 + (i + 0.5) / 64) * (1 + p)``. The
+script ``scripts/gen_rsqrt_table.py`` writes them into ``rtl/rsqrt_seed.sv`` and ``model/rsqrt_table.h``.
+
+The reciprocal square root then takes two Newton steps:
+
+.. code-block:: text
+
+   h  = fma(d, 0.5, -0)
+   repeat twice:
+       t = fma(y, y, -0)
+       u = fma(-h, t, 1.5)
+       y = fma(y, u, -0)
+
+Factorization
+~~~~~~~~~~~~~
+
+The solver factors ``A + lambda I = L L^H`` by columns (left-looking), where ``A(i, j) = G(i, j)`` for ``i <= j`` and
+``conj(G(j, i))`` below the diagonal. ``L(i, j)`` for ``i > j`` replaces the word of entry ``{j, i}``, and the diagonal
+word of column ``j`` is replaced by ``(rinv_j, +0)``, the reciprocal square root of the pivot. Each sum below runs over
+``k`` in ascending order, and each line is one FMA. With ``(a, b) = L(j, k)``:
+
+.. code-block:: text
+
+   column j = 0 .. 31:
+       d = fma(lambda, 1.0, G(j,j).re)
+       for k < j:   d = fma(-a, a, d);  d = fma(-b, b, d)
+       check d: zero, negative or exponent 255 stops the solve
+       rinv_j = rsqrt(d)
+       row i = j+1 .. 31, with (a, b) = L(i, k) and (c, e) = L(j, k):
+           sr = G(j,i).re;  si = -G(j,i).im
+           for k < j:  sr = fma(-a, c, sr);  sr = fma(-b, e, sr)
+                       si = fma(-b, c, si);  si = fma(a, e, si)
+           L(i,j) = (fma(sr, rinv_j, -0), fma(si, rinv_j, -0))
+
+A pivot that is zero, negative or not finite (biased exponent 255) after flushing sets the pivot error bit, records
+the column, and ends the adaptation with no coefficient. Every pivot is checked before back substitution starts.
+
+Substitution
+~~~~~~~~~~~~
+
+Forward substitution overwrites ``R(i)`` with ``z_i`` and back substitution produces the coefficients ``w_i``.
+
+.. code-block:: text
+
+   forward, i = 0 .. 31, with (a, b) = L(i, k) and (c, e) = z_k:
+       zr = R(i).re;  zi = R(i).im
+       for k < i:  zr = fma(-a, c, zr);  zr = fma(b, e, zr)
+                   zi = fma(-a, e, zi);  zi = fma(-b, c, zi)
+       z_i = (fma(zr, rinv_i, -0), fma(zi, rinv_i, -0))
+
+   back, i = 31 .. 0, with (a, b) = L(k, i) and (c, e) = w_k:
+       wr = z_i.re;  wi = z_i.im
+       for k = i+1 .. 31:  wr = fma(-a, c, wr);  wr = fma(-b, e, wr)
+                           wi = fma(-a, e, wi);  wi = fma(b, c, wi)
+       w_i = (fma(wr, rinv_i, -0), fma(wi, rinv_i, -0))
+
+Only the order of the operations within each chain is fixed. The solver may interleave chains in any order, so long
+as no chain reads a value before it is final.
+
+Coefficients
+~~~~~~~~~~~~
+
+Each ``w_i`` is sent on the coefficient port as soon as it is final, from index 31 down to 0. I and Q are converted
+separately to 18 bits with 16 fractional bits: ``sat(rne(w * 2**16))`` over -131072 .. 131071 for a finite ``w``, the
+saturated value of its sign for an infinity, and 0 for a NaN. ``coef_index[5]`` is always 0.
+
+Timing budget
+-------------
+
+The core clock is 1,176 ps at SS. A register-to-register path has about 1,176 - 30 (uncertainty) - 40 (OCV on the
+clock) - 30 (setup) = 1,076 ps for clock-to-output and logic, and the 5% late derate on the data path leaves about
+1,025 ps of nominal delay. The stages are sized against that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+   * - Gram lane
+     - operand register, two multiplier stages, accumulate in the third
+   * - FMA
+     - operand register and four stages: multiply and align, add, normalize, round
+   * - basis
+     - macro read, envelope, product, narrowing, into the tap register
+   * - stream inputs
+     - a register with no logic ahead of it (about 650 ps left for references and 580 ps for the observation)
+   * - coefficient outputs
+     - straight from registers; ``coef_ready`` (425 ps into the cycle) feeds only the buffer and ``pipe_en``
+   * - AXI4-Lite
+     - about 1,380 ps of the 2,352 ps period at each port
+
+Pipeline enable
+---------------
+
+The register ``pipe_en`` in the sequencer drives the enable of every clock gate in the basis generator, the Gram array
+and the solver, so a change reaches every register there in the following cycle. The capture front end never sees it,
+because the streams can't be stalled. ``pipe_en`` is low in a cycle when either:
+
+- the coefficient buffer will hold two entries in that cycle, which happens only while ``coef_ready`` is low, or
+- a host readback of a macro takes that cycle for its read (one cycle for each readback).
+
+When ``pipe_en`` is low every gated register holds. Each wrapper's read-hold register captures the data of a read that
+the pipeline issued in the cycle before a drop, and presents it to the pipeline until ``pipe_en`` is high again, so the
+pipeline sees the data that its read returned.
+
+Each hand-off from gated registers to logic that is not gated is qualified with ``pipe_en``, the value that the clock
+gates latched for that cycle, because a held strobe would otherwise act twice:
+
+- the coefficient push from ``solver_ctrl`` into ``coef_out``,
+- the read and write enables of the Gram macros from ``acc_to_fp32`` and ``solver_ctrl``,
+- the read enables of the capture macros from ``basis_gen``,
+- the phase-done strobes from ``gram_ctrl`` and ``solver_ctrl`` into the sequencer, and
+- the cycle counters in ``dpd_regs``.
+
+A core reset opens every functional clock gate, so that the gated registers take their reset values even when the
+reset arrives while ``pipe_en`` is low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 1.176 ns
+     - everything but the AXI4-Lite protocol
+   * - ``axi_clk``
+     - 2.352 ns
+     - ``axil_slave``
+
+``axi_clk`` is divided from the same source outside the block, and its rising edges coincide with every other rising
+edge of ``core_clk``. The constraints define it as a clock generated from ``core_clk`` by division by 2 at its port,
+so every path between the two is timed as synchronous.
+
+Requests from ``axil_slave`` to ``dpd_regs`` and responses back are toggle signals with their data held stable, because
+a one-cycle pulse would be seen twice by ``core_clk`` or missed by ``axi_clk``.
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain, and each synchronized
+reset is registered once more. The registered signals ``core_reset`` (``core_clk``) and ``axi_reset`` (``axi_clk``) are
+the only resets of the logic, and both reach both domains as timed signals. Either of them clears both ends of every
+toggle pair, and neither domain acts on a toggle difference while either is asserted. The ports close ahead of the
+logic: ``tready``, ``coef_valid`` and the AXI ready outputs are cleared from the synchronizer outputs at the first clock
+edge after assertion, one cycle before the registered resets act.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - stops any adaptation, clears configuration and status, restarts the sample indices, holds ``tready``,
+       ``coef_valid``, ``awready``, ``wready`` and ``arready`` low until released; an accepted AXI transfer gets SLVERR
+   * - ``axi_rst_n`` alone
+     - 4 ``axi_clk`` cycles
+     - returns the AXI4-Lite protocol to idle with no response outstanding; configuration and any adaptation go on
+   * - both
+     - the longer of the two
+     - both effects
+
+The registers behind the reset need these cycles: two synchronizer stages, the registered reset, one cycle for the
+clock gates to open and two more for the pipelines and the crossing toggles to clear.
+
+The modes are ``func`` and ``shift``. In ``shift``, both clock ports carry the 200 MHz scan clock in phase, ``scan_en``
+is 1 and every clock gate is open through its test enable. There are 16 scan chains, one of them for the ``axi_clk``
+flip-flops. The reset synchronizer flip-flops are the only flip-flops outside the chains. The RTL carries the scan ports,
+with ``scan_out`` tied low until the chains are stitched after synthesis.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_cap_ref1``, ``u_cap_ref2``, ``u_cap_obs1``, ``u_cap_obs2``
+     - ``fakeram7_256x32``
+     - capture of each band's reference and separated observation
+   * - ``u_gram0`` to ``u_gram4``
+     - ``fakeregfile_128x64``
+     - Gram and right-hand side entries, and the factor in place
+
+The macros are read one cycle after the address is registered. The register files have ``rclk`` and ``wclk`` on
+``core_clk`` and ``wmask_in`` tied high. A read and a write of the same word in one cycle never occur: the project's
+macro model returns X for that read. During the Gram phase only ``acc_to_fp32`` writes the Gram macros and nothing in
+the pipeline reads them. The solver's schedule never reads a word in the cycle in which it writes it. A host readback
+of a Gram macro takes a cycle in which ``pipe_en`` is low, and the pipeline's macro enables are qualified with
+``pipe_en``, so the readback meets no pipeline access. A host readback of a capture macro during the capture phase gets
+SLVERR, because the front end writes those macros at the stream rate and can't wait.
+
+Floorplan
+---------
+
+The data flows from west to east. The outline is a rectangle of 1.6:1 sized from the first synthesis at 52% starting
+utilization. The stream pins and the capture front end take the west strip. The nine macros stand in one row along the
+north edge with their tops flush with the core edge, the capture macros in the west half and the Gram macros in the east
+half, in facing pairs with one macro of each pair mirrored so that the pair shares one pin channel. A Gram pair's
+channel is 9 um wide and a capture pair's 7 um. The basis generator and its tap register sit in the middle below the
+capture macros, with each lane's column select and the broadcast select beside the tap register, so that each lane
+receives only its column value, the broadcast value and the target. The lanes sit around that spine, the converter and
+the solver in the east below the Gram macros next to the coefficient pins, and the AXI4-Lite slave, the register block
+and the sequencer at the south centre, where ``pipe_en`` is within about 100 um of every gated group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - reference and observation streams
+     - west
+   * - coefficient port
+     - east
+   * - AXI4-Lite, clocks, resets and scan
+     - south
+
+Signals route on M2 to M7. The top owns every third M7 track across the whole block, and the flow puts a routing
+blockage on each of them. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the M6 straps
+directly under the M8 straps so that the current crosses M7 inside the via stacks, whose M7 landings sit on free tracks.
+The M9 straps are the block's supply pins.
