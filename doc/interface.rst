@@ -93,8 +93,8 @@ follow this rule: after a core reset, observation sample 0 is the first sample o
 observation receiver (so that the mixing sequence starts at phase 0), and reference sample ``m`` of each band belongs
 with observation sample ``2m``. A source that restarts its stream with the block's core reset meets it.
 
-When you start an adaptation, the capture starts at a sample index ``S``, which is the next multiple of 256 after the
-newest sample index of the three streams plus 4. The observation captures hold decimated samples ``S + D`` to
+When you start an adaptation, the capture starts at a sample index ``S``, which is the newest sample index of the
+three streams plus 4, rounded up to a multiple of 256. The observation captures hold decimated samples ``S + D`` to
 ``S + D + 255`` and the capture of reference ``b`` holds reference samples ``S + D - d_b`` to ``S + D - d_b + 255``,
 where ``d_b`` is that band's alignment delay and ``D`` the larger of the two. The pairing therefore does not depend on the
 cycle in which you start the adaptation.

@@ -230,7 +230,7 @@ count.
      - Gram budget, cycles
    * - 2
      - 140
-     - 143
+     - 140
      - 75,000
    * - 3
      - 94
@@ -337,8 +337,11 @@ word of column ``j`` is replaced by ``(rinv_j, +0)``, the reciprocal square root
                        si = fma(-b, c, si);  si = fma(a, e, si)
            L(i,j) = (fma(sr, rinv_j, -0), fma(si, rinv_j, -0))
 
-A pivot that is zero, negative or not finite (biased exponent 255) after flushing sets the pivot error bit, records
-the column, and ends the adaptation with no coefficient. Every pivot is checked before back substitution starts.
+A pivot fails when its sign bit is set or its biased exponent is below 3 or above 251. That covers zero, negative
+and non-finite pivots (biased exponent 0 or 255), and also pivots below ``2**-124`` or of ``2**125`` and more, for which
+the Newton steps would flush ``h`` or ``t`` and give a wrong reciprocal square root. A failing pivot sets the pivot
+error bit, records the column, and ends the adaptation with no coefficient. Every pivot is checked before back
+substitution starts.
 
 Substitution
 ~~~~~~~~~~~~
