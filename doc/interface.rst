@@ -199,7 +199,8 @@ for ``STALL_CYCLES``), so host readbacks and coefficient back-pressure don't cha
 ``SOLVE_CYCLES``.
 
 ``DONE`` is set when the last coefficient has left the port. ``PIVOT_ERROR`` is set with ``ERROR_COLUMN`` when a pivot
-fails, and the adaptation then ends with no coefficient. ``BUSY`` is high from ``START`` until the adaptation ends.
+fails, and the adaptation then ends with no coefficient. ``ERROR_COLUMN`` keeps its value until the next pivot error or
+core reset. ``BUSY`` is high from ``START`` until the adaptation ends.
 
 Readback window
 ~~~~~~~~~~~~~~~
@@ -286,4 +287,10 @@ running.
      - both of the above
 
 A transfer that meets the rising edge at which a reset is asserted may or may not be accepted, as with any
-asynchronous reset. Your system should assert the stream sources' resets with the block's core reset.
+asynchronous reset.
+
+A transfer counts as accepted by a core reset's rules once its address or its write data has been accepted. A write
+whose address was accepted before a core reset and whose data is accepted after release is answered with SLVERR and
+has no effect. A read that was accepted together with a write waits for the write and is answered with SLVERR as well
+when the core reset cut either of them. A response that is already presented (``bvalid`` or ``rvalid`` high) when a
+core reset is asserted is kept until you take it. Your system should assert the stream sources' resets with the block's core reset.

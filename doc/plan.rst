@@ -234,11 +234,11 @@ count.
      - 75,000
    * - 3
      - 94
-     - 96
+     - 94
      - 50,000
    * - 4
      - 70
-     - 72
+     - 70
      - 37,500
 
 The budget is ``150,000 / LANES`` cycles. A pass takes 512 cycles, passes run back to back, and the last pass ends with

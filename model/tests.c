@@ -129,7 +129,7 @@ static void test_fixed_point(void)
 static void test_pass_table(void)
 {
     static const int lower_bound[5] = { 0, 0, 140, 94, 70 };
-    static const int plan_count[5] = { 0, 0, 143, 96, 72 };
+    static const int plan_count[5] = { 0, 0, 140, 94, 70 };
     capture_t capture;
     gram_sums_t direct;
     static gram_sums_t through_table;

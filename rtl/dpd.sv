@@ -318,52 +318,51 @@ module dpd #(
   );
 
   // Basis generator and Gram array
-  logic                  bcast_valid;
-  logic                  bcast_sel;
-  logic                  bcast_first;
-  logic                  bcast_last;
-  logic [31:0]           bcast_value;
-  logic [LANES-1:0][33:0] column_value;
+  logic                        sample_read;
+  logic                        sample_first;
+  logic                        sample_last;
+  logic [4:0]                  pass_row_a;
+  logic [4:0]                  pass_row_b;
+  logic [LANES-1:0][5:0]       pass_col;
+  logic [4:0]                  done_row_a;
+  logic [4:0]                  done_row_b;
+  logic [LANES-1:0][5:0]       done_col;
+  logic [LANES-1:0]            done_valid_a;
+  logic [LANES-1:0]            done_valid_b;
+  logic                        pass_written;
+  logic                        lane_valid;
+  logic                        lane_row_b;
+  logic                        lane_first;
+  logic                        lane_last;
+  logic [31:0]                 bcast_value;
+  logic [LANES-1:0][33:0]      column_value;
   logic [LANES-1:0][3:0][47:0] lane_acc;
-  logic                  lane_acc_ready;
-  logic [4:0]            pass_row_a;
-  logic [4:0]            pass_row_b;
-  logic [LANES-1:0][5:0] pass_col;
-  logic                  sweep_valid;
-  logic                  sweep_first;
-  logic                  sweep_last;
-  logic                  drain_start;
-  logic [4:0]            drain_row_a;
-  logic [4:0]            drain_row_b;
-  logic [LANES-1:0][5:0] drain_col;
-  logic [LANES-1:0][1:0] drain_valid;
-  logic                  drain_busy;
-  logic [4:0]            acc_wr_en;
-  logic [6:0]            acc_wr_addr;
-  logic [63:0]           acc_wr_data;
+  logic [LANES-1:0]            lane_done;
+  logic [4:0]                  acc_wr_en;
+  logic [6:0]                  acc_wr_addr;
+  logic [63:0]                 acc_wr_data;
 
   gram_ctrl #(.LANES(LANES)) u_gram_ctrl (
-    .clk         (core_clk),
-    .rst         (core_reset),
-    .pipe_en     (pipe_en),
-    .test_en     (scan_en),
-    .gram_active (gram_active),
-    .cap_rd_en   (cap_rd_en),
-    .cap_rd_addr (cap_rd_addr),
-    .sweep_valid (sweep_valid),
-    .sweep_first (sweep_first),
-    .sweep_last  (sweep_last),
-    .row_a       (pass_row_a),
-    .row_b       (pass_row_b),
-    .col         (pass_col),
-    .acc_ready   (lane_acc_ready),
-    .drain_start (drain_start),
-    .drain_row_a (drain_row_a),
-    .drain_row_b (drain_row_b),
-    .drain_col   (drain_col),
-    .drain_valid (drain_valid),
-    .drain_busy  (drain_busy),
-    .gram_done   (gram_done)
+    .clk          (core_clk),
+    .rst          (core_reset),
+    .pipe_en      (pipe_en),
+    .test_en      (scan_en),
+    .gram_active  (gram_active),
+    .cap_rd_en    (cap_rd_en),
+    .cap_rd_addr  (cap_rd_addr),
+    .sample_read  (sample_read),
+    .sample_first (sample_first),
+    .sample_last  (sample_last),
+    .pass_row_a   (pass_row_a),
+    .pass_row_b   (pass_row_b),
+    .pass_col     (pass_col),
+    .done_row_a   (done_row_a),
+    .done_row_b   (done_row_b),
+    .done_col     (done_col),
+    .done_valid_a (done_valid_a),
+    .done_valid_b (done_valid_b),
+    .pass_written (pass_written),
+    .gram_done    (gram_done)
   );
 
   basis_gen #(.LANES(LANES)) u_basis_gen (
@@ -371,59 +370,55 @@ module dpd #(
     .rst          (core_reset),
     .pipe_en      (pipe_en),
     .test_en      (scan_en),
-    .sweep_valid  (sweep_valid),
-    .sweep_first  (sweep_first),
-    .sweep_last   (sweep_last),
-    .row_a        (pass_row_a),
-    .row_b        (pass_row_b),
-    .col          (pass_col),
+    .sample_read  (sample_read),
+    .sample_first (sample_first),
+    .sample_last  (sample_last),
+    .pass_row_a   (pass_row_a),
+    .pass_row_b   (pass_row_b),
+    .pass_col     (pass_col),
     .cap_rd_data  (cap_rd_data),
-    .bcast_valid  (bcast_valid),
-    .bcast_sel    (bcast_sel),
-    .bcast_first  (bcast_first),
-    .bcast_last   (bcast_last),
+    .lane_valid   (lane_valid),
+    .lane_row_b   (lane_row_b),
+    .lane_first   (lane_first),
+    .lane_last    (lane_last),
     .bcast_value  (bcast_value),
     .column_value (column_value)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic acc_ready;
-
     gram_lane u_lane (
       .clk          (core_clk),
       .rst          (core_reset),
       .pipe_en      (pipe_en),
       .test_en      (scan_en),
-      .in_valid     (bcast_valid),
-      .in_sel       (bcast_sel),
-      .in_first     (bcast_first),
-      .in_last      (bcast_last),
+      .in_valid     (lane_valid),
+      .in_row_b     (lane_row_b),
+      .in_first     (lane_first),
+      .in_last      (lane_last),
       .bcast_value  (bcast_value),
       .column_value (column_value[lane]),
       .acc          (lane_acc[lane]),
-      .acc_ready    (acc_ready)
+      .acc_done     (lane_done[lane])
     );
-
-    if (lane == 0) begin : g_ready
-      assign lane_acc_ready = acc_ready;
-    end
   end
 
+  // Every lane ends its pass in the same cycle, so lane 0 starts the conversion
   acc_to_fp32 #(.LANES(LANES)) u_acc_to_fp32 (
-    .clk         (core_clk),
-    .rst         (core_reset),
-    .pipe_en     (pipe_en),
-    .test_en     (scan_en),
-    .lane_acc    (lane_acc),
-    .drain_start (drain_start),
-    .drain_row_a (drain_row_a),
-    .drain_row_b (drain_row_b),
-    .drain_col   (drain_col),
-    .drain_valid (drain_valid),
-    .drain_busy  (drain_busy),
-    .wr_en       (acc_wr_en),
-    .wr_addr     (acc_wr_addr),
-    .wr_data     (acc_wr_data)
+    .clk          (core_clk),
+    .rst          (core_reset),
+    .pipe_en      (pipe_en),
+    .test_en      (scan_en),
+    .lane_acc     (lane_acc),
+    .acc_done     (lane_done[0]),
+    .done_row_a   (done_row_a),
+    .done_row_b   (done_row_b),
+    .done_col     (done_col),
+    .done_valid_a (done_valid_a),
+    .done_valid_b (done_valid_b),
+    .wr_en        (acc_wr_en),
+    .wr_addr      (acc_wr_addr),
+    .wr_data      (acc_wr_data),
+    .pass_written (pass_written)
   );
 
   // Solver

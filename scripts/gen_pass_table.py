@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+from itertools import combinations
 from pathlib import Path
 
 UNKNOWNS = 32
@@ -14,7 +15,11 @@ LOWER_BOUND = {2: 140, 3: 94, 4: 70}
 # column by s modulo 32 (32 stays fixed) maps the entries of difference d onto themselves, so a
 # few base passes developed over the shifts cover whole orbits of the triangle at once. A pass with
 # rows (s, s + 16) takes an opposite pair of rows, and developing it over s = 0 .. 15 covers each
-# pair once. The column offsets below are chosen so that every orbit comes out exactly once.
+# pair once. The diagonal is split in halves: 16..31 comes with difference 16 on opposite rows,
+# and 0..15 from a base with a diagonal column developed over s = 0 .. 15 only. The same base over
+# s = 16 .. 31 minus its diagonal is regrouped by a small exact-cover search, which is what brings
+# every lane count down to its bound. The column offsets are chosen so that every orbit is
+# covered exactly once, and check() proves it for each table.
 
 
 def pass_entries(row_a, row_b, cols):
@@ -49,21 +54,25 @@ def cyclic(row_offset, col_offsets):
     return develop(row_offset, col_offsets, range(UNKNOWNS))
 
 
-# Drop the diagonal entries that an earlier opposite-row pass already covers
-def keep_low_diagonal(passes):
-    for p in passes:
-        for lane, col in enumerate(p["col"]):
-            if col == p["row_a"] and col >= 16:
-                p["valid_a"][lane] = False
-    return passes
-
-
 def entry(i, j):
     return (min(i, j), max(i, j))
 
 
-# Split a graph of 48 edges into 4-cycles, each one pass of two rows and two columns
-def four_cycles(edges):
+# Entries of a base with a diagonal column, developed over s = 16..31 without the diagonal
+def second_half(row_offset, col_offsets):
+    edges = []
+    for s in range(16, 32):
+        b = (s + row_offset) % UNKNOWNS
+        edges.append(entry(s, b))
+        for c in col_offsets:
+            edges += [entry(s, (s + c) % UNKNOWNS), entry(b, (s + c) % UNKNOWNS)]
+    return edges
+
+
+# Regroup a set of entries into passes by a depth-first exact cover
+# Each pass takes two rows and up to LANES columns, and an unused lane entry counts
+# against the waste allowance. The search is deterministic.
+def regroup(edges, lanes, limit, waste_limit):
     edges = set(edges)
     adjacent = {}
     for u, v in edges:
@@ -71,28 +80,47 @@ def four_cycles(edges):
         adjacent.setdefault(v, set()).add(u)
     found = []
 
-    def search():
+    def options(u, v):
+        result = []
+        for row, col in ((u, v), (v, u)):
+            for other in sorted(adjacent[col]):
+                if other == row:
+                    continue
+                common = sorted(x for x in adjacent[row] if x != col and x in adjacent[other])
+                for extra in combinations(common, min(lanes - 1, len(common))):
+                    result.append((2 * (lanes - 1 - len(extra)), row, other, (col,) + extra))
+        return sorted(result)
+
+    def search(waste):
         if not edges:
             return True
-        u, v = min(edges)
-        for w in sorted(adjacent[v]):
-            if w == u or entry(v, w) not in edges:
+        if len(found) == limit:
+            return False
+        u, v = min(edges, key=lambda e: (len(adjacent[e[0]]) + len(adjacent[e[1]]), e))
+        for cost, row_a, row_b, cols in options(u, v):
+            if waste + cost > waste_limit:
                 continue
-            for z in sorted(adjacent[u]):
-                if z in (v, w) or entry(u, z) not in edges or entry(w, z) not in edges:
-                    continue
-                cycle = [entry(u, v), entry(v, w), entry(w, z), entry(z, u)]
-                for e in cycle:
-                    edges.discard(e)
-                found.append(pass_entries(v, z, [u, w]))
-                if search():
-                    return True
-                found.pop()
-                edges.update(cycle)
+            covered = [entry(row, col) for col in cols for row in (row_a, row_b)]
+            for a, b in covered:
+                edges.discard((a, b))
+                adjacent[a].discard(b)
+                adjacent[b].discard(a)
+            p = pass_entries(row_a, row_b, list(cols) + [0] * (lanes - len(cols)))
+            for lane in range(len(cols), lanes):
+                p["valid_a"][lane] = False
+                p["valid_b"][lane] = False
+            found.append(p)
+            if search(waste + cost):
+                return True
+            found.pop()
+            for a, b in covered:
+                edges.add((a, b))
+                adjacent[a].add(b)
+                adjacent[b].add(a)
         return False
 
-    if not search():
-        raise SystemExit("no 4-cycle decomposition of the remaining triangles")
+    if not search(0):
+        raise SystemExit(f"no regrouping of {len(edges)} entries into {limit} passes of {lanes} lanes")
     return found
 
 
@@ -106,10 +134,7 @@ def table_2():
     passes += develop(1, [0, 3], range(16))
 
     # Triangles (s, s+1, s+3) for s = 16..31, regrouped into 4-cycles
-    rest = []
-    for s in range(16, 32):
-        rest += [entry(s, (s + 1) % 32), entry(s, (s + 3) % 32), entry((s + 1) % 32, (s + 3) % 32)]
-    passes += four_cycles(rest)
+    passes += regroup(second_half(1, [3]), 2, 12, 0)
 
     # Differences 4, 12 and 5, 11 on opposite rows
     passes += opposite([4, 20])
@@ -124,15 +149,18 @@ def table_2():
 def table_3():
     passes = []
 
-    # Right-hand side, difference 16, diagonal 16..31, differences 1, 15, 2 and 14
-    passes += opposite([32, 16, 1])
-    passes += opposite([17, 2, 18])
+    # Right-hand side, difference 16, diagonal 16..31, differences 5, 11, 7 and 9
+    passes += opposite([32, 16, 5])
+    passes += opposite([21, 7, 23])
 
-    # Diagonal 0..15 and differences 3, 4, 7, 8 and 11
-    passes += keep_low_diagonal(cyclic(3, [0, 7, 11]))
+    # Diagonal 0..15 with halves of differences 1, 2, 3, 4 and 6
+    passes += develop(2, [0, 6, 31], range(16))
 
-    # Differences 5, 6, 9, 10, 12 and 13
-    passes += cyclic(1, [6, 10, 13])
+    # Other halves of those differences, regrouped
+    passes += regroup(second_half(2, [6, 31]), 3, 14, 4)
+
+    # Differences 8, 10, 12, 13, 14 and 15
+    passes += cyclic(2, [10, 14, 15])
     return passes
 
 
@@ -142,14 +170,17 @@ def table_4():
     # Right-hand side, difference 16, diagonal 16..31, differences 1 and 15
     passes += opposite([32, 16, 1, 17])
 
-    # Differences 2, 14, 6 and 10
-    passes += opposite([2, 18, 6, 22])
+    # Differences 5, 11, 7 and 9
+    passes += opposite([5, 21, 7, 23])
 
     # Differences 3 and 13 from the even rows only
     passes += opposite([3, 19, 29, 13], range(0, 16, 2))
 
-    # Diagonal 0..15 and differences 4, 5, 7, 8, 9, 11 and 12
-    passes += keep_low_diagonal(cyclic(4, [0, 9, 11, 12]))
+    # Diagonal 0..15 with halves of the even differences 2 to 14
+    passes += develop(2, [0, 6, 10, 14], range(16))
+
+    # Other halves of the even differences, regrouped
+    passes += regroup(second_half(2, [6, 10, 14]), 4, 14, 0)
     return passes
 
 
