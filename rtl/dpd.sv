@@ -142,6 +142,7 @@ module dpd #(
   halfband_decim u_decim1 (
     .clk       (core_clk),
     .rst       (core_reset),
+    .test_en   (scan_en),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix1_i),
@@ -154,6 +155,7 @@ module dpd #(
   halfband_decim u_decim2 (
     .clk       (core_clk),
     .rst       (core_reset),
+    .test_en   (scan_en),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix2_i),

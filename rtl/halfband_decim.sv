@@ -3,6 +3,7 @@
 module halfband_decim (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        in_valid,
   input  logic        in_keep,
   input  logic [15:0] in_i,
@@ -84,12 +85,22 @@ module halfband_decim (
     even_q_hold <= in_q;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the even line: it moves only on an even sample and in the cycle after it
+  logic even_gclk;
+
+  clock_gate u_even_cg (
+    .clk     (clk),
+    .enable  (rst | (in_valid & in_keep) | run_i),
+    .test_en (test_en),
+    .gclk    (even_gclk)
+  );
+
+  always_ff @(posedge even_gclk) begin
     if (rst) begin
       even_word <= '0;
     end else if (in_valid && in_keep) begin
       even_word <= {even_word[21:0], in_i};
-    end else if (run_i) begin
+    end else begin
       even_word <= {even_word[21:0], even_q_hold};
     end
   end
@@ -99,11 +110,21 @@ module halfband_decim (
   logic [5:0][15:0] odd_q;
   logic [15:0]      centre_q_hold;
 
-  always_ff @(posedge clk) begin
+  // Gate the odd line: it moves only on an odd sample
+  logic odd_gclk;
+
+  clock_gate u_odd_cg (
+    .clk     (clk),
+    .enable  (rst | (in_valid & ~in_keep)),
+    .test_en (test_en),
+    .gclk    (odd_gclk)
+  );
+
+  always_ff @(posedge odd_gclk) begin
     if (rst) begin
       odd_i <= '0;
       odd_q <= '0;
-    end else if (in_valid && !in_keep) begin
+    end else begin
       odd_i <= {odd_i[4:0], in_i};
       odd_q <= {odd_q[4:0], in_q};
     end

@@ -9,7 +9,7 @@ UNITS := stream_sink band_split halfband_decim capture_ctrl
 BENCHES := tb_stream_sink tb_band_decim tb_capture_ctrl tb_front_chain
 
 VERILATOR := verilator --binary --timing -j 2 -Wno-TIMESCALEMOD -Wno-ZERODLY
-UNIT_RTL := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(UNITS)))
+UNIT_RTL := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(UNITS))) $(RTL_DIR)/clock_gate.sv $(ROOT)/tests/unit/control/cell_models.sv
 
 .PHONY: all lint sim xcheck faults synth $(BENCHES)
 
@@ -18,7 +18,7 @@ all: lint sim xcheck
 lint:
 	@for unit in $(UNITS); do \
 	  echo "lint $$unit"; \
-	  verilator --lint-only -Wall $(RTL_DIR)/$$unit.sv || exit 1; \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME $(RTL_DIR)/$$unit.sv $(RTL_DIR)/clock_gate.sv $(ROOT)/tests/unit/control/cell_models.sv --top-module $$unit || exit 1; \
 	done
 
 sim: $(BENCHES)

@@ -62,6 +62,7 @@ module tb_band_decim;
   halfband_decim u_decim1 (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (1'b0),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix1_i),
@@ -74,6 +75,7 @@ module tb_band_decim;
   halfband_decim u_decim2 (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (1'b0),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix2_i),

@@ -65,6 +65,7 @@ module tb_front_chain;
   halfband_decim u_decim1 (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (1'b0),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix1_i),
@@ -77,6 +78,7 @@ module tb_front_chain;
   halfband_decim u_decim2 (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (1'b0),
     .in_valid  (mix_valid),
     .in_keep   (mix_keep),
     .in_i      (mix2_i),

@@ -58,12 +58,12 @@ module tb_front_xcheck;
   );
 
   halfband_decim u_decim1 (
-    .clk (clk), .rst (rst), .in_valid (mix_valid), .in_keep (mix_keep), .in_i (mix1_i), .in_q (mix1_q),
+    .clk (clk), .rst (rst), .test_en (1'b0), .in_valid (mix_valid), .in_keep (mix_keep), .in_i (mix1_i), .in_q (mix1_q),
     .out_valid (dec1_valid), .out_i (dec1_i), .out_q (dec1_q)
   );
 
   halfband_decim u_decim2 (
-    .clk (clk), .rst (rst), .in_valid (mix_valid), .in_keep (mix_keep), .in_i (mix2_i), .in_q (mix2_q),
+    .clk (clk), .rst (rst), .test_en (1'b0), .in_valid (mix_valid), .in_keep (mix_keep), .in_i (mix2_i), .in_q (mix2_q),
     .out_valid (dec2_valid), .out_i (dec2_i), .out_q (dec2_q)
   );
 
