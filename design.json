@@ -26,24 +26,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "axi_clk", "period_ns": 2.352, "target_ns": 2.352}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpd_tb",
-    "files": ["tb/dpd_tb.sv"],
+    "files": [
+      "tb/dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dropout +seed=1",
+      "+test=dropout +seed=7",
+      "+test=readback +seed=2",
+      "+test=resets +seed=3",
+      "+test=axi +seed=4",
+      "+test=pivot",
+      "+test=delays",
+      "+test=config +seed=6",
+      "+test=arm +seed=5"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/dpd_model.c",
-  "macros": ["fakeram7_256x32", "fakeregfile_128x64"],
+  "model": [
+    "model/analysis.c",
+    "model/cases.c",
+    "model/fp32.c",
+    "model/front_end.c",
+    "model/gram.c",
+    "model/main.c",
+    "model/passes.c",
+    "model/solver.c",
+    "model/stimulus.c",
+    "model/tests.c",
+    "model/dpd_model.h",
+    "model/Makefile"
+  ],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "gram_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "gram_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

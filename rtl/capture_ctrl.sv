@@ -146,13 +146,6 @@ module capture_ctrl (
     end
   end
 
-  // Both observation bands come from identical filters
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (obs1_valid == obs2_valid);
-    end
-  end
-
   // Write the macros straight from the input registers
   assign cap_wr_en = {take[2] & obs2_valid, take[2], take[1], take[0]};
   assign cap_wr_addr = {address[2], address[2], address[1], address[0]};

@@ -1,7 +1,7 @@
 // Dahabeah-DPD top level
 
 module dpd #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
