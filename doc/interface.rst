@@ -208,7 +208,9 @@ Readback window
 For a capture macro, word ``n`` (0 to 255) reads at 0x400 + 4n. For a Gram macro, word ``n`` (0 to 127) reads its real
 part at 0x400 + 8n and its imaginary part at 0x404 + 8n. Each read of the window reads the macro once. The word layout
 of the Gram macros is given in the design plan. During an adaptation the contents change as the pipeline writes them,
-and during the solve a Gram word can hold an intermediate value of the factorization.
+and during the solve a Gram word can hold an intermediate value of the factorization. After a solve, words 52 to 83
+of ``u_gram4`` hold the coefficients ``w_0`` to ``w_31`` in FP32, and words 84 to 115 hold the solver's scratch
+values.
 
 Responses
 ~~~~~~~~~

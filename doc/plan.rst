@@ -274,7 +274,10 @@ right-hand side block of group ``g`` holds ``R(4g + s)`` at offset ``s``. Each b
      - diagonal blocks of groups 6 and 7, then right-hand side blocks of groups 0 to 7
      - 52
 
-Off-diagonal blocks are numbered in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), 16 words each. The function
+Off-diagonal blocks are numbered in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), 16 words each. The solver
+uses words 52 to 115 of ``u_gram4`` as scratch: the coefficients ``w_0`` to ``w_31`` at 52 to 83, and the unscaled
+sums of the current column at 84 to 115, by row offset. Every mapped word is therefore written only with its final
+value. The function
 ``gram_addr`` in ``dpd_pkg`` gives the macro and address of an entry. A word holds the real part in bits 31:0 and the
 imaginary part in bits 63:32.
 
