@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=dropout +seed=1",
-      "+test=dropout +seed=7",
+      "+test=skew +seed=7",
       "+test=readback +seed=2",
       "+test=resets +seed=3",
       "+test=axi +seed=4",

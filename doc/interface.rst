@@ -97,7 +97,8 @@ When you start an adaptation, the capture starts at a sample index ``S``, which 
 three streams plus 4, rounded up to a multiple of 256. The observation captures hold decimated samples ``S + D`` to
 ``S + D + 255`` and the capture of reference ``b`` holds reference samples ``S + D - d_b`` to ``S + D - d_b + 255``,
 where ``d_b`` is that band's alignment delay and ``D`` the larger of the two. The pairing therefore does not depend on the
-cycle in which you start the adaptation.
+cycle in which you start the adaptation. The capture phase ends within 16 ``core_clk`` cycles after the last sample of
+its window is accepted, and the Gram phase starts then.
 
 Coefficient port
 ----------------
@@ -279,18 +280,21 @@ running.
    * - ``core_rst_n`` alone
      - ``tready`` of all three streams, ``coef_valid`` and the AXI ready outputs go low
      - any adaptation stops, every register returns to its reset value, the sample indices restart, and a transfer that
-       was accepted is answered with SLVERR. The AXI ready outputs and ``tready`` rise again within 5 cycles of their
-       clock after release, and a transfer in the first cycle after that is handled normally.
+       was accepted is answered with SLVERR. ``tready`` rises at the fourth rising edge of ``core_clk`` at which
+       ``core_rst_n`` is high, and the AXI ready outputs at the first rising edge of ``axi_clk`` at or after that edge. A
+       transfer in the first cycle after that is handled normally.
    * - ``axi_rst_n`` alone
      - the AXI ready outputs go low, and ``bvalid`` and ``rvalid`` go low at the next ``axi_clk`` edge
      - the AXI4-Lite slave returns to idle with nothing outstanding. A write whose request had reached the register block
-       takes effect, otherwise none. Configuration, the streams and any adaptation go on.
+       takes effect, otherwise none. Configuration, the streams and any adaptation go on. The AXI ready outputs rise at
+       the fourth rising edge of ``axi_clk`` at which ``axi_rst_n`` is high.
    * - both
      - both of the above
      - both of the above
 
 A transfer that meets the rising edge at which a reset is asserted may or may not be accepted, as with any
-asynchronous reset.
+asynchronous reset. Likewise a response that the slave presents at the first rising edge of ``axi_clk`` after a core
+reset is asserted may be OKAY, because the request had completed in the register block before the reset reached it.
 
 A transfer counts as accepted by a core reset's rules once its address or its write data has been accepted. A write
 whose address was accepted before a core reset and whose data is accepted after release is answered with SLVERR and
