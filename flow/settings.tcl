@@ -1,0 +1,51 @@
+# Physical flow settings
+
+source flow/platform.tcl
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 1.6
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# Room between die and core for the end caps and the pin shapes, four rows and twenty sites
+set core_margin 1.08
+# The top owns every third M7 track, starting with the first
+set m7_top_period 3
+
+# Macros
+set capture_master fakeram7_256x32
+set gram_master fakeregfile_128x64
+set capture_channel 7.0
+set gram_channel 9.0
+set macro_halo 1.0
+# The capture front end and the stream pins take the west strip, about a fifth of the width
+set west_strip_fraction 0.19
+
+# Tap cells
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m9_pitch 21.6
+set m9_width 1.6
+# M6 to M8 via stacks every thirtieth M7 track
+set stack_pitch 1.92
+
+# Placement
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 0
+set max_utilization 75
+set report_margin 100
+
+# Scan
+set scan_chains 16
