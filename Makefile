@@ -105,3 +105,6 @@ signoff-early: $(EARLY_ODB)
 
 clean-flow:
 	rm -rf $(B)
+
+# The project's own checks of what the sign-off command does not measure
+-include scripts/checks.mk
