@@ -530,6 +530,44 @@ and the sequencer at the south centre, where ``pipe_en`` is within about 100 um 
    * - AXI4-Lite, clocks, resets and scan
      - south
 
+Main sizes
+~~~~~~~~~~
+
+The figures below come from the first synthesis and placement at ``LANES`` = 2 (run records of the first synthesis and
+the first placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - logic cells at synthesis
+     - 64,985
+     - buffers and ties aside, as the sign-off counts them
+   * - cell and macro area at synthesis
+     - 11,599 um2
+     - of which 2,808 um2 are the nine macros (4 x 8.36 x 42.0 and 5 x 8.36 x 33.6)
+   * - core
+     - 194.40 x 122.04 um
+     - area after the scan swap over 0.52, at 1.6:1, with the height rounded to whole rows that put the top edge
+       on the M4 grid of the macro pins
+   * - west strip
+     - 36.94 um
+     - 19% of the width, for the stream pins, sinks, mixer and decimators
+   * - macro row
+     - 9 x 8.36 um of macros, two 7 um and three 9 um channels, 10.31 um between groups
+     - the capture pairs, then the Gram pairs, then ``u_gram4`` alone facing its own 9 um channel
+   * - M7 tracks owned by the top
+     - 1,024 of 3,071
+     - every third track across the block
+   * - supply via stacks through M7
+     - 4,140
+     - one VIA67 and VIA78 stack on a free M7 track every 1.92 um along each M6/M8 strap pair
+   * - M9 straps
+     - 1.6 um wide, 21.6 um pitch
+     - the block's supply pins
+
 Signals route on M2 to M7. The top owns every third M7 track across the whole block, and the flow puts a routing
 blockage on each of them. The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the M6 straps
 directly under the M8 straps so that the current crosses M7 inside the via stacks, whose M7 landings sit on free tracks.
