@@ -24,14 +24,14 @@ First review
      - high
      - Both observation captures start together at ``D = max(d1, d2)``, and reference ``b`` starts at ``D - d_b``.
      - Testbench run ``delays`` (d1 = 40, d2 = 43; 0 and 0; 1023 and 1000) and the workload (5 and 9) against the
-       model; the model test that both observation captures hold one instant at each address.
+       model; the model test that both observation captures hold one instant at each address. Both pass.
    * - DR-2
      - A right-hand side per band solves ``G w = [Phi1^H x1; Phi2^H x2]``, which is off by the cross blocks. The
        coefficient error was +27 dB on white signals.
      - high
      - One target ``t = x1 + x2`` at 17 bits for every row.
-     - Model test that recovers a known coefficient set from synthetic data, and fails with per-band right-hand
-       sides; the workload compared with the model.
+     - Model test that recovers a known coefficient set within 1.75e-4 (tolerance 5.73e-3), and misses by 4.35 with
+       per-band right-hand sides; the workload compared with the model. Both pass.
    * - DR-3
      - After an odd number of transfers all toggles are 1. An AXI reset alone clears its side only, so the core runs a
        request that was never sent, and a core reset alone reruns the last START.
@@ -39,69 +39,76 @@ First review
      - Either reset clears both ends of every toggle pair, the ready outputs close at the first edge, and a cut
        transfer gets SLVERR.
      - Testbench run ``resets``: each reset alone in each cycle of an AXI transfer, then an access in the first cycle
-       after it.
+       after it. Passes.
    * - DR-4
      - The solver's coefficient valid register stays 1 while a readback drops ``pipe_en``, so the ungated output buffer
        takes index 30 twice.
      - high
      - Every hand-off from gated to ungated logic is qualified with ``pipe_en``.
-     - Testbench run ``push_drops``: ``coef_ready`` dropped in the cycle of every push, exactly 32 coefficients, each
-       index once, bit-identical.
+     - Testbench run ``dropout``: random ``coef_ready`` drops and window reads, then ``coef_ready`` held so that every
+       push meets a full buffer; exactly 32 coefficients, each index once, bit-identical to the uninterrupted run.
+       Passes.
    * - DR-5
      - A host dump during the Gram phase reads the word that the converter writes in the same cycle, and the macro
        returns X. A capture readback during capture displaces a stream write.
      - medium
      - A Gram readback takes a cycle with ``pipe_en`` low, and a capture readback during capture gets SLVERR.
      - Testbench run ``readback`` in the capture, Gram and solve phases, with the project's register file model that
-       returns X on a same-word read and write.
+       returns X on a same-word read and write. Passes.
    * - DR-6
      - Loading +inf gives pivot +inf and then NaN, which is neither zero nor negative, so 32 NaN coefficients go out.
      - low
      - A pivot with biased exponent 255 is an error too.
-     - Testbench run ``pivot`` with loading +inf and NaN, and zero and negative pivots.
+     - Testbench run ``pivot`` with loading +inf and NaN, and zero and negative pivots; the model's pivot tests.
+       Pass.
    * - DR-7
      - A loading write while column 12 is factored gives a result that matches no model run.
      - low
      - The sequencer copies the loading value and both delays at START.
-     - Testbench run ``midconfig``: writes during an adaptation, result as with the old values.
+     - Testbench run ``config``: writes during an adaptation, result as with the old values, and the next adaptation
+       with the new ones. Passes.
    * - DR-8
      - The stage budget of 1,076 ps is timed as about 1,130 ps with the 5% late derate.
      - low
      - Stages are sized against 1,025 ps of nominal delay.
-     - Placed timing at SS in ``func`` within 5% of the period.
+     - Placed timing at SS in ``func``: +41.0 ps worst setup slack with ideal clocks (first placement record).
    * - DR-9
      - An 80 nm M7 strap between the top's tracks breaks M7's width table and its 72 nm spacing rule.
      - high
      - M6 straps lie under the M8 straps, the current crosses M7 inside via stacks on free tracks, and any M7 metal is
        32 nm wide on a free track.
-     - The grid's routing and DRC checks, the IR drop run and the floorplan check of the free M7 tracks.
+     - The grid's routing and DRC checks, the IR drop run and the floorplan check of the free M7 tracks. The floorplan
+       check passes on the placed database (every M7 supply shape 32 nm wide on a free track); routing, DRC and IR drop
+       are not yet run.
    * - DR-10
      - One lane's 1,024-bit bus from the tap register uses about 90% of the tracks on one side of it.
      - medium
      - Each lane's column select and the broadcast select sit beside the tap register, so each lane receives about
        100 bits.
-     - Global-route congestion map around the spine, recorded in the run records.
+     - Global-route congestion map around the spine, recorded in the run records. Not yet run.
    * - DR-11
      - Hold buffers on the macro inputs, tie cells, the tree and larger lanes give about 54,000 cells before repair.
      - medium
      - Count logic cells at the first synthesis as the sign-off does and set ``LANES`` on that count.
-     - The first synthesis count and the ``LANES`` decision in the run records.
+     - The first synthesis count (64,985 logic cells at 2 lanes, 74,131 at 3) and the ``LANES`` decision in the run
+       records.
    * - DR-12
      - The ``axi_clk`` tree has about 80 ps of insertion against about 300 ps for ``core_clk``, so every bit into the
        core needs about 200 ps of hold delay.
      - medium
      - The ``axi_clk`` root is delayed to match the mean ``core_clk`` insertion within 30 ps at SS and FF.
-     - The project's insertion-delay report after the clock tree, and setup and hold at SS and FF.
+     - The project's insertion-delay report after the clock tree, and setup and hold at SS and FF. Not yet run.
    * - DR-13
      - A facing Gram pair has about 292 nets and 265 usable vertical tracks in a 6 um channel.
      - low
      - Channels of 9 um for Gram pairs and 7 um for capture pairs.
-     - Global-route overflow at the channel mouths.
+     - Global-route overflow at the channel mouths. Not yet run.
    * - DR-14
      - Greedy pass tables at 3 lanes needed 98 to 108 passes, over the 97 that 150,000 / 3 cycles allow.
      - medium
      - The pass table is constructed from the triangle's structure and passes run back to back.
-     - The model's check of coverage and pass count for every ``LANES``, and the workload's ``gram_cycles``.
+     - The model's check of coverage and pass count for every ``LANES`` (140, 94 and 70 passes, each the lower
+       bound), and the workload's ``gram_cycles`` of 71,709 at 2 lanes (143,418 lane-cycles of 150,000).
 
 Second review
 -------------
@@ -122,8 +129,9 @@ Second review
      - high
      - Captures are placed by sample indices counted from the core reset, and the start index is the next multiple of
        256, so neither the arm cycle nor the filter latency moves the pairing.
-     - Testbench run ``arm_phase``: starts at several cycles give identical coefficients; the front end's unit test
-       of the pairing for several arm cycles.
+     - Testbench runs ``arm`` and ``skew``: starts at 16 points, with reference 1 leading the other streams, give the
+       start index that the specification predicts and identical coefficients; the front end's unit test of the
+       pairing for several arm cycles. Pass.
    * - DR-16
      - An AXI reset asserted just before a shared edge could clear the AXI toggle at that edge while the core's copy
        missed it, and the core then ran a false request. A core reset could likewise tear a live handshake.
@@ -132,8 +140,8 @@ Second review
        signal. Either registered reset clears both ends of every toggle pair, and no side acts on a toggle difference
        while either is asserted. The ready outputs close from the synchronizer outputs one cycle before the logic
        resets.
-     - Testbench run ``resets``, which sweeps the assertion over every cycle of a transfer; the control unit test of
-       the toggle pair.
+     - Testbench run ``resets``, which sweeps the assertion over every cycle of a transfer and checks the exact
+       release edges; the control unit test of the toggle pair. Pass.
    * - DR-17
      - After a core reset the first accepted observation sample could be odd, so the decimator kept the wrong phase and
        the mixer turned each band by 90 degrees, which no delay corrects.
@@ -142,11 +150,11 @@ Second review
        sources to restart at a four-sample frame boundary with reference ``m`` belonging to observation ``2m``, and the
        mixer and decimator phases count from sample 0.
      - Testbench run ``resets``: an adaptation after a core reset in mid-stream, with the sources restarted, gives the
-       expected coefficients.
+       expected coefficients. Passes.
    * - DR-18
      - With the solver stalled by ``coef_ready`` low, a core reset met closed clock gates, so the gated registers got
        no edge and an old push acted on the freshly reset logic.
      - medium
      - A core reset opens every functional clock gate, and the minimum reset length includes clocked cycles after the
        gates open.
-     - Testbench run ``resets``: a core reset during a coefficient stall, then a clean adaptation.
+     - Testbench run ``resets``: a core reset during a coefficient stall, then a clean adaptation. Passes.
