@@ -1,0 +1,35 @@
+# Project checks of what the sign-off command does not measure
+
+FINAL_ODB ?= $(B)/6_final.odb
+CHECKS_DIR ?= build/checks
+
+# The scan shift runs on the placed database until a final one exists
+SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
+
+.PHONY: checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew test-checks
+
+checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew
+
+check-scan:
+	@scripts/checks/check_scan.sh $(SCAN_ODB) $(CHECKS_DIR)/scan
+
+check-xprop:
+	@scripts/checks/check_xprop.sh $(CHECKS_DIR)/xprop
+
+check-vt:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/checks/check_vt.tcl 2>&1 | tee $(CHECKS_DIR)/vt.log | sed -un '/^vt: /p'
+
+check-m7:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_ODB=$(FINAL_ODB) $(OPENROAD) scripts/checks/check_m7.tcl 2>&1 | tee $(CHECKS_DIR)/m7.log | sed -un '/^m7: /p'
+
+check-pins:
+	@scripts/checks/check_pins.sh $(FINAL_ODB) $(B)/2_2_floorplan.odb $(CHECKS_DIR)/pins
+
+check-clock-slew:
+	@scripts/checks/check_clock_slew.sh $(FINAL_ODB) constraints $(CHECKS_DIR)/clock_slew
+
+# Each check must fail on a broken copy of its input
+test-checks:
+	@tests/checks/run.sh $(SCAN_ODB) $(CHECKS_DIR)/bad

@@ -1,0 +1,90 @@
+#!/bin/bash
+# Feed each of the project's checks a broken input; each must fail on its own finding
+set -u
+database=$1
+work=${2:-build/checks/bad}
+openroad="openroad -no_init -exit"
+rm -rf "$work"
+mkdir -p "$work"
+missed=0
+
+# Run one check, which must fail and print the finding
+expect_failure() {
+  local name=$1 finding=$2 log=$work/$1.log
+  shift 2
+  echo "test: running $name"
+  if "$@" >"$log" 2>&1; then
+    echo "test: $name passed the check, which should have failed"
+    missed=$((missed + 1))
+  elif grep 'FAIL' "$log" | grep -q "$finding"; then
+    echo "test: $name fails as it should: $(grep 'FAIL' "$log" | grep -m1 "$finding")"
+  elif grep -q 'FAIL' "$log"; then
+    echo "test: $name fails, but not on '$finding': $(grep -m1 'FAIL' "$log")"
+    missed=$((missed + 1))
+  else
+    echo "test: $name stopped without a finding"
+    tail -3 "$log"
+    missed=$((missed + 1))
+  fi
+}
+
+# Build one broken database
+broken() {
+  local variant=$1
+  if ! VARIANT=$variant INPUT=$database OUTPUT=$work/$variant.odb $openroad tests/checks/break.tcl \
+      >"$work/$variant.break.log" 2>&1; then
+    echo "test: could not build $variant"
+    tail -3 "$work/$variant.break.log"
+    missed=$((missed + 1))
+    return 1
+  fi
+}
+
+echo "test: breaking copies of $database"
+
+# Scan: a flop held out of shift, and a cut chain
+broken scan_enable_low &&
+  expect_failure scan_enable_low "FAIL chain 3," scripts/checks/check_scan.sh "$work/scan_enable_low.odb" "$work/scan_enable_low"
+broken scan_cut &&
+  expect_failure scan_cut "chain 5 from scan_in" scripts/checks/check_scan.sh "$work/scan_cut.odb" "$work/scan_cut"
+
+# Unknown control output: coef_valid loses its reset
+mkdir -p "$work/xprop_rtl"
+sed "s/coef_valid <= 1'b0;/coef_valid <= coef_valid;/" rtl/coef_out.sv >"$work/xprop_rtl/coef_out.sv"
+if cmp -s rtl/coef_out.sv "$work/xprop_rtl/coef_out.sv"; then
+  echo "test: the reset of coef_valid was not found in rtl/coef_out.sv"
+  missed=$((missed + 1))
+else
+  expect_failure xprop_no_reset "unknown: coef_valid" scripts/checks/check_xprop.sh "$work/xprop" "$work/xprop_rtl"
+fi
+
+# Vt mix
+broken slvt_heavy &&
+  expect_failure slvt_heavy "SLVT share" env CHECK_ODB="$work/slvt_heavy.odb" $openroad scripts/checks/check_vt.tcl
+
+# M7 tracks of the top
+broken m7_signal &&
+  expect_failure m7_signal "broken_m7_signal covers the top's track" \
+    env CHECK_ODB="$work/m7_signal.odb" $openroad scripts/checks/check_m7.tcl
+broken m7_supply_wide &&
+  expect_failure m7_supply_wide "VDD metal .* is 80 nm wide" \
+    env CHECK_ODB="$work/m7_supply_wide.odb" $openroad scripts/checks/check_m7.tcl
+
+# Pin edges
+broken pin_side &&
+  expect_failure pin_side "port coef_valid is on the west edge" \
+    scripts/checks/check_pins.sh "$work/pin_side.odb" "$(dirname "$database")/2_2_floorplan.odb" "$work/pins"
+
+# Clock-tree slew, with a limit that no tree can meet
+mkdir -p "$work/sdc"
+for mode in func shift; do
+  cp constraints/$mode.sdc "$work/sdc/"
+  echo 'set_max_transition -clock_path 5 [all_clocks]' >>"$work/sdc/$mode.sdc"
+done
+expect_failure clock_slew_limit "limit 5.0 ps" scripts/checks/check_clock_slew.sh "$database" "$work/sdc" "$work/slew"
+
+if [ $missed -ne 0 ]; then
+  echo "test: $missed broken inputs were not caught"
+  exit 1
+fi
+echo "test: every broken input was caught"
