@@ -4,12 +4,15 @@ include flow/config.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# A stage that fails after writing its output must not leave it looking up to date
+.DELETE_ON_ERROR:
+
 B := $(BUILD_DIR)
 LOGS := $(B)/logs
 OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl
 
-.PHONY: ci model-test cases unit signoff-function synth floorplan pdn place ci-flow check-floorplan test-check-floorplan \
-  signoff-early clean-flow FORCE
+.PHONY: ci model-test cases unit signoff-function synth floorplan pdn place cts grt route final gds views signoff \
+  congestion clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
 
 # Continuous integration: model, unit benches, function sign-off, the flow to global placement and its checks
 ci: model-test unit signoff-function ci-flow
@@ -39,6 +42,11 @@ synth: $(B)/1_synth.v
 floorplan: $(B)/2_4_pins.odb
 pdn: $(B)/3_pdn.odb
 place: $(B)/4_3_place.odb
+cts: $(B)/5_1_cts.odb
+grt: $(B)/5_2_grt.odb
+route: $(B)/5_3_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # Run one OpenROAD stage: script, log name, then extra environment
 define openroad_stage
@@ -47,39 +55,118 @@ define openroad_stage
 	@$(3) $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log | sed -un '/^[a-z_]*: /p'
 endef
 
+# Checksums of a stage's inputs, rewritten only when their content changes
+# A stage depends on its checksum file rather than on its inputs' dates, because a fresh
+# checkout gives every file a new date while the build folder survives between sessions.
+define inputs
+$(B)/sums/$(1): $(2) FORCE
+	@mkdir -p $(B)/sums
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
 # Remember the lane count, so that a new one on the command line resynthesizes
 $(B)/lanes: FORCE
 	@mkdir -p $(B)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(B)/1_synth.v: $(RTL_FILES) $(B)/lanes design.json flow/synth.tcl flow/platform.tcl
+$(eval $(call inputs,1_synth,$(RTL_FILES) $(B)/lanes design.json flow/synth.tcl flow/platform.tcl))
+$(B)/1_synth.v: $(B)/sums/1_synth
 	@mkdir -p $(LOGS)
 	@echo "flow: 1_synth"
 	@$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log | sed -un '/^synth: /p'
 
-$(B)/2_1_scan.odb: $(B)/1_synth.v flow/scan.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+$(eval $(call inputs,2_1_scan,$(B)/1_synth.v flow/scan.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/2_1_scan.odb: $(B)/sums/2_1_scan
 	$(call openroad_stage,flow/scan.tcl,2_1_scan,SCAN_STEP=swap)
 
-$(B)/2_2_floorplan.odb: $(B)/2_1_scan.odb flow/floorplan.tcl $(OPENROAD_COMMON)
+$(eval $(call inputs,2_2_floorplan,$(B)/2_1_scan.odb flow/floorplan.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/2_2_floorplan.odb: $(B)/sums/2_2_floorplan
 	$(call openroad_stage,flow/floorplan.tcl,2_2_floorplan)
 
-$(B)/2_3_macros.odb: $(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROAD_COMMON)
+$(eval $(call inputs,2_3_macros,$(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/2_3_macros.odb: $(B)/sums/2_3_macros
 	$(call openroad_stage,flow/macros.tcl,2_3_macros)
 
-$(B)/2_4_pins.odb: $(B)/2_3_macros.odb flow/pins.tcl $(OPENROAD_COMMON)
+$(eval $(call inputs,2_4_pins,$(B)/2_3_macros.odb flow/pins.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/2_4_pins.odb: $(B)/sums/2_4_pins
 	$(call openroad_stage,flow/pins.tcl,2_4_pins)
 
-$(B)/3_pdn.odb: $(B)/2_4_pins.odb flow/pdn.tcl $(OPENROAD_COMMON)
+$(eval $(call inputs,3_pdn,$(B)/2_4_pins.odb flow/pdn.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/3_pdn.odb: $(B)/sums/3_pdn
 	$(call openroad_stage,flow/pdn.tcl,3_pdn)
 
-$(B)/4_1_global.odb: $(B)/3_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+$(eval $(call inputs,4_1_global,$(B)/3_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/4_1_global.odb: $(B)/sums/4_1_global
 	$(call openroad_stage,flow/global_place.tcl,4_1_global)
 
-$(B)/4_2_scan.odb: $(B)/4_1_global.odb flow/scan.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+$(eval $(call inputs,4_2_scan,$(B)/4_1_global.odb flow/scan.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/4_2_scan.odb: $(B)/sums/4_2_scan
 	$(call openroad_stage,flow/scan.tcl,4_2_scan,SCAN_STEP=stitch)
 
-$(B)/4_3_place.odb: $(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMON) $(SDC_FILES)
+$(eval $(call inputs,4_3_place,$(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/4_3_place.odb: $(B)/sums/4_3_place
 	$(call openroad_stage,flow/place.tcl,4_3_place)
+
+$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/5_1_cts.odb: $(B)/sums/5_1_cts
+	$(call openroad_stage,flow/cts.tcl,5_1_cts)
+
+$(eval $(call inputs,5_2_grt,$(B)/5_1_cts.odb flow/grt.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/5_2_grt.odb: $(B)/sums/5_2_grt
+	$(call openroad_stage,flow/grt.tcl,5_2_grt)
+
+$(eval $(call inputs,5_3_route,$(B)/5_2_grt.odb flow/route.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/5_3_route.odb: $(B)/sums/5_3_route
+	$(call openroad_stage,flow/route.tcl,5_3_route)
+
+$(eval $(call inputs,6_final,$(B)/5_3_route.odb flow/final.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(B)/6_final.odb: $(B)/sums/6_final
+	$(call openroad_stage,flow/final.tcl,6_final)
+
+# Congestion map of the global route over the spine and the macro channel mouths
+congestion: $(B)/5_2_grt.odb
+	@echo "flow: congestion"
+	@$(OPENROAD) flow/regions.tcl 2>&1 | tee $(LOGS)/regions.log | sed -un '/^regions: /p'
+	@python3 flow/congestion.py $(B)/5_2_grt.guide $(B)/5_2_grt_regions.txt $(B)/5_2_grt_congestion.txt \
+	  $(B)/5_2_grt_congestion.png | sed -un '/^congestion: /p'
+
+# Stream the GDS with the platform's layer map
+# The kit ships no layout for either macro, so both stay empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(eval $(call inputs,6_final_gds,$(B)/6_final.odb flow/gds.py))
+$(B)/6_final.gds: $(B)/sums/6_final_gds
+	@echo "flow: 6_final_gds"
+	@klayout -zz -rd design=$(DESIGN) -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(B)/6_final.def \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake(ram7_256x32|regfile_128x64)' \
+	  -rd out_file=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/6_final_gds.log | sed -un '/^gds: /p'
+
+# Hand-off views: GDS, LEF, Liberty and SPEF by corner, routed netlist, pin order and SDC by mode
+VIEWS := $(B)/views
+$(eval $(call inputs,views,$(B)/6_final.odb $(B)/6_final.gds flow/views.tcl flow/abstract.py $(OPENROAD_COMMON) $(SDC_FILES)))
+$(VIEWS)/dpd.lef: $(B)/sums/views
+	@mkdir -p $(VIEWS)
+	@cp $(B)/6_final.gds $(VIEWS)/dpd.gds
+	$(call openroad_stage,flow/views.tcl,views_SS,VIEW_CORNER=SS VIEW_MODE=func)
+	$(call openroad_stage,flow/views.tcl,views_FF,VIEW_CORNER=FF VIEW_MODE=func)
+	$(call openroad_stage,flow/views.tcl,views_shift,VIEW_CORNER=SS VIEW_MODE=shift)
+	@python3 flow/abstract.py $(B)/$(DESIGN)_shapes.lef $(VIEWS)/dpd.lef M7 | sed -un '/^abstract: /p'
+views: $(VIEWS)/dpd.lef
+
+# Clock insertion and skew per clock, one corner a session
+CLOCK_ODB ?= $(B)/5_1_cts.odb
+clock-report: $(CLOCK_ODB)
+	@for corner in SS FF; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | \
+	    tee $(LOGS)/clock_report_$$corner.log | sed -un '/^clock: /p'; \
+	done
+
+# Full sign-off of the routed block, then the project's own checks
+signoff: $(B)/6_final.gds views
+	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full
+	$(MAKE) checks
 
 # CI: the flow through global placement and scan stitching, with its checks
 ci-flow: $(B)/4_2_scan.odb

@@ -26,6 +26,9 @@ proc corner_libs {corner {flavors ""}} {
   }
   return $files
 }
+proc corner_name {corner} {
+  return [dict get {SS slow FF fast TT typical} $corner]
+}
 set macro_names {fakeram7_256x32 fakeregfile_128x64}
 set macro_libs [lmap name $macro_names {string cat $lib_dir/$name.lib}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -49,3 +49,17 @@ set report_margin 100
 
 # Scan
 set scan_chains 16
+
+# Clock trees
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# The axi_clk root is delayed until its mean insertion is within this of core_clk's at SS and FF
+set clock_match_ps 30
+set repair_corners {SS FF}
+set hold_margin 15
+# Percent of the Liberty slew and capacitance limits kept free after global route
+set slew_margin 15
+set max_slvt_share 0.35
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
