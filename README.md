@@ -7,7 +7,7 @@ half-band decimation, builds a 32-term two-dimensional memory-polynomial basis, 
 sends 32 complex coefficients out on a valid/ready port. It is one flat block, `dpd`, on ASAP7 at 850 MHz, with nine
 SRAM macros. `LANES` is 2.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
 ## Targets and results
 
