@@ -71,21 +71,24 @@ First review
      - The stage budget of 1,076 ps is timed as about 1,130 ps with the 5% late derate.
      - low
      - Stages are sized against 1,025 ps of nominal delay.
-     - Placed timing at SS in ``func``: +41.0 ps worst setup slack with ideal clocks (first placement record).
+     - Placed timing at SS in ``func``: +41.0 ps worst setup slack with ideal clocks (first placement record);
+       +28.0 ps on the routed block at sign-off.
    * - DR-9
      - An 80 nm M7 strap between the top's tracks breaks M7's width table and its 72 nm spacing rule.
      - high
      - M6 straps lie under the M8 straps, the current crosses M7 inside via stacks on free tracks, and any M7 metal is
        32 nm wide on a free track.
      - The grid's routing and DRC checks, the IR drop run and the floorplan check of the free M7 tracks. The floorplan
-       check passes on the placed database (every M7 supply shape 32 nm wide on a free track); routing, DRC and IR drop
-       are not yet run.
+       check passes on the placed and the routed database (every M7 supply shape 32 nm wide on a free track), and the
+       grid, routing and DRC checks of the full sign-off run pass. The IR drop run misses: 5.45% on VDD and 6.16% on
+       VSS against 2.5%, at ``u_gram4`` on the east edge, where the grid is too sparse. Open.
    * - DR-10
      - One lane's 1,024-bit bus from the tap register uses about 90% of the tracks on one side of it.
      - medium
      - Each lane's column select and the broadcast select sit beside the tap register, so each lane receives about
        100 bits.
-     - Global-route congestion map around the spine, recorded in the run records. Not yet run.
+     - Global-route congestion map around the spine, recorded in the clock-tree and routing record: no overflow,
+       the spine's guide density 68% against 53% for the whole block.
    * - DR-11
      - Hold buffers on the macro inputs, tie cells, the tree and larger lanes give about 54,000 cells before repair.
      - medium
@@ -97,12 +100,13 @@ First review
        core needs about 200 ps of hold delay.
      - medium
      - The ``axi_clk`` root is delayed to match the mean ``core_clk`` insertion within 30 ps at SS and FF.
-     - The project's insertion-delay report after the clock tree, and setup and hold at SS and FF. Not yet run.
+     - The project's insertion-delay report after the clock tree: ``axi_clk`` within 8.0 ps of the mean ``core_clk``
+       insertion at SS and 4.9 ps at FF on the routed block; setup and hold pass at SS and FF.
    * - DR-13
      - A facing Gram pair has about 292 nets and 265 usable vertical tracks in a 6 um channel.
      - low
      - Channels of 9 um for Gram pairs and 7 um for capture pairs.
-     - Global-route overflow at the channel mouths. Not yet run.
+     - Global-route overflow at the channel mouths: none; the busiest Gram channel mouth has a guide density of 74%.
    * - DR-14
      - Greedy pass tables at 3 lanes needed 98 to 108 passes, over the 97 that 150,000 / 3 cycles allow.
      - medium

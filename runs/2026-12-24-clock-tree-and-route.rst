@@ -226,6 +226,16 @@ passed, ``gatesim``, ``ir`` and ``electrical`` were open on those rows, and the 
 run, the Vt mix (17 SLVT cells of 74,619, 0.02%), the M7 tracks (no signal or wide supply shape on the top's tracks),
 the pin edges and outline, and the clock slew check, which found no clock slew limit in the SDC to measure.
 
+Rebuild to global route
+-----------------------
+
+``make congestion`` found ``flow/settings.tcl`` changed and so rebuilt every stage from the scan swap to global route
+with the present scripts (synthesis was unchanged). Placement (+41.0 ps, 67,352 cells), the trees and their delay
+chain gave the same figures as above, and global route gave +0.8 ps setup at SS, +11.1 ps hold at FF and 74,663
+cells, as in the trial. The congestion figures above come from this global route and differ from the first by under
+1%. ``5_3_route.odb``, ``6_final.odb``, the GDS and the views are still those of the signed run, so the next ``make
+signoff`` starts at detailed routing.
+
 Not checked
 -----------
 

@@ -15,5 +15,6 @@ What the freeze rests on:
 - The design review table, in which every finding of both reviews has its fix in this RTL and its test passing, except
   the congestion and clock figures that the back-end runs report.
 
-Not covered before the freeze: gate-level simulation, which stopped on a bench fault (the ready outputs judged before
-the first clock edge) and is rerun with the corrected bench.
+Gate-level simulation first stopped on a bench fault (the ready outputs judged before the first clock edge). With the
+corrected bench (commit 6b08179), ``signoff run --only bench,gatesim,structure`` passed all 20 gate-level items, on the
+synthesized and on the routed netlist, from three random starts and from all ones.

@@ -99,14 +99,3 @@ reason = "the slave answers OKAY (0b00) or SLVERR (0b10) only"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are word aligned and address bits 1:0 are ignored"
-
-# Outputs and inputs that the interface specification fixes or ignores
-[[allow]]
-what = "constant_output"
-names = ["coef_index[5]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "coef_index counts 0 to 31, so its bit 5 is always 0; the slave answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are word-aligned and the interface specification ignores address bits 1:0"

@@ -43,8 +43,13 @@ The design is **not signed off**. The last full `signoff run` ended in SIGNOFF F
 - static IR drop of 5.45% (VDD) and 6.16% (VSS) against 2.5%, at `u_gram4` on the east edge, where the grid has no M5
   strap over the macro's supply bars and no M9 strap near the edge;
 - 24 pins over the 320 ps slew limit at SS, on hold buffers along the Gram write data;
-- the gate-level runs, which stopped at cycle 0 because the bench judged the ready outputs before the first clock
-  edge. The bench has been corrected since; the rerun is in `runs/`.
+- the clock gates are balanced against free branches only by the tree builder's own delay insertion, and the tap
+  register spreads over 87 um instead of the planned 27 um (clock-tree and routing record).
+
+The gate-level runs first stopped at cycle 0, because the bench judged the ready outputs before the first clock edge.
+With the corrected bench all 20 gate-level items pass on the synthesized and the routed netlist (`signoff run --only
+bench,gatesim,structure`, commit 6b08179). The scripts after the routed run gained a slew repair ahead of hold repair,
+tried only to global route, so `make signoff` starts again at detailed routing.
 
 Closed: the whole RTL at full size with `LANES` = 2, the C model and its tests, the self-checking testbench (ten runs,
 bit-exact against the model), mutants and coverage in CI, the constraints by mode, the flow from synthesis to GDS and
