@@ -108,7 +108,7 @@ $(eval $(call inputs,4_3_place,$(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMO
 $(B)/4_3_place.odb: $(B)/sums/4_3_place
 	$(call openroad_stage,flow/place.tcl,4_3_place)
 
-$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 $(B)/5_1_cts.odb: $(B)/sums/5_1_cts
 	$(call openroad_stage,flow/cts.tcl,5_1_cts)
 

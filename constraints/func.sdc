@@ -4,6 +4,9 @@
 create_clock -name core_clk -period 1176 [get_ports core_clk]
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 
+# Clock tree slew
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan off
 # Shift is off in this mode, so the scan enable is held low and every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]

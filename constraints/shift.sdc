@@ -5,6 +5,9 @@
 create_clock -name core_clk -period 5000 -waveform {0 2500} [get_ports core_clk]
 create_clock -name axi_clk -period 5000 -waveform {0 2500} [get_ports axi_clk]
 
+# Clock tree slew
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan on
 # The scan enable is held high, so every flop shifts and every clock gate is open through its test enable.
 set_case_analysis 1 [get_ports scan_en]

@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before and during design work by engineers who had no part in it and who were given
-only the requirements and the plan. Each finding below was shown with a concrete failing case. The table keeps the
-case, its severity, the fix that the plan now carries and the test or run that covers it. A run or test that is not
-yet written or not yet passing says so in the last column.
+The plan was reviewed twice, before and during design work, from the requirements and the plan alone. Each finding
+below was shown with a failing case. The table keeps the case, its severity, the fix that the plan now carries and the
+test or run that covers it. A run or test that is not yet written or not yet passing says so in the last column.
 
 First review
 ------------

@@ -1,39 +1,546 @@
-Integration notes
-=================
+Dahabeah-DPD integration notes
+==============================
 
-These notes are for the SoC team that places the four ``dpd`` instances of a transmitter. The ports, registers and
-reset behaviour are specified in the interface specification, and the design itself in the design plan.
+The ``dpd`` block is a flat ASAP7 hard macro that adapts the two-band predistorter of one transmit path. You place four
+identical instances, one for each path, from one set of hand-off views. The ports, registers and reset behaviour are
+specified in the interface specification, and the design itself in the design plan.
+
+The figures in these notes come from the signed run of commit 64e3329, the run
+``2026-12-24-signoff-from-clean-checkout-release`` in the table of runs. It ran ``make signoff`` on a clean checkout of
+that commit, ended in SIGNOFF PASS, and repeated every figure that the sign-off had recorded (sign-off record of the
+clean checkout). Figures that follow from the layout are kept in the tables of the section Layout figures, and each
+table names its run. The clock tree has since been rebuilt and a new layout made from it, whose figures are in the
+clock tree balance record (run ``2026-12-24-clock-tree-balance-full`` in the table of runs). That run was not made
+from a clean checkout, so these notes keep the signed run's figures and quote the new run only where the rebuilt tree
+changed what you must do.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/dpd/views/`` from the final database and the GDS, and builds both first
+when they are out of date, so it works from a clean checkout. It runs ``flow/views.tcl`` in three OpenROAD sessions
+(SS and FF in ``func``, SS in ``shift``) and then ``flow/abstract.py``. The abstract is written from the block's own
+shapes after the routing blockages on the top's M7 tracks are removed, and ``flow/abstract.py`` then collapses every
+layer but M7 into one rectangle over the outline. Every file is named after the block.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dpd.gds``
+     - layout, a copy of the GDS that ``make gds`` streams with the platform's layer map. Pin shapes are on datatype
+       251. The kit's standard cells are merged in, and the cells of both SRAM macros are empty because the kit ships
+       no layout for them.
+   * - ``dpd.lef``
+     - abstract of class BLOCK with the 289 signal pins and the M9 supply pins. M1 to M6, M8 and M9 are obstructed
+       over the whole outline, and M7 keeps the block's own shapes.
+   * - ``dpd.v``
+     - routed netlist without fill cells
+   * - ``dpd.pins``
+     - pin order, one line per pin
+   * - ``dpd_ss.lib``, ``dpd_ff.lib``
+     - timing models of the ``func`` mode (libraries ``dpd_ss`` at 0.63 V and 100 C, ``dpd_ff`` at 0.77 V and 0 C,
+       cell ``dpd``), written with the driver's slew at the clock ports but without any driver delay
+   * - ``dpd_ss_ocv.txt``, ``dpd_ff_ocv.txt``
+     - each port's setup and hold guard in ps at that corner. The models carry no OCV derates and only the latest
+       clock-to-output arc, so you must move each port's maximum delay later by its setup guard and its minimum delay
+       earlier by its hold guard.
+   * - ``dpd_ss.spef``, ``dpd_ff.spef``
+     - extracted parasitics. ASAP7 has one set of extraction rules, so both files carry the same values.
+   * - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - the constraints of each mode as the block's timer read them
+
+The timing models cover the ``func`` mode only. To time scan shift at the top, read the netlist with its SPEF and
+``dpd_shift.sdc``.
+
+Outline and pins
+----------------
+
+The outline is 196.56 x 124.20 um (24,412.8 um2), with the origin at its lower-left corner (``FOREIGN dpd 0 0``). The
+core sits 1.08 um inside every edge and is 194.40 x 122.04 um. The 289 signal pins lie on the west, east and south
+edges, and the north edge has none. Each pin is a 24 nm by 84 nm shape at the edge, centred on the M4 track grid on
+the west and east edges and on the M5 grid on the south edge, at a pitch of 0.096 um within a group.
+
+The pin order file ``build/dpd/views/dpd.pins`` is the reference for pin positions. Its columns are the edge
+(``left``, ``right`` or ``bottom``), the offset of the pin's centre along that edge in um from the origin, the pin name,
+its direction and its layer, and its lines are sorted by edge and offset.
+
+.. list-table:: Pins by interface (pin order file of the signed run of commit 64e3329)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Offsets, um
+   * - reference stream 1
+     - ``s_axis_ref1_*``
+     - west
+     - M4
+     - 34
+     - y = 96.012 to 99.180
+   * - reference stream 2
+     - ``s_axis_ref2_*``
+     - west
+     - M4
+     - 34
+     - y = 65.004 to 68.172
+   * - observation stream
+     - ``s_axis_obs_*``
+     - west
+     - M4
+     - 34
+     - y = 52.716 to 55.884
+   * - coefficient port
+     - ``coef_*``
+     - east
+     - M4
+     - 44
+     - y = 57.324 to 61.452
+   * - scan inputs
+     - ``scan_in[15:0]``
+     - south
+     - M5
+     - 16
+     - x = 9.900 to 11.340
+   * - scan enable and outputs
+     - ``scan_en``, ``scan_out[15:0]``
+     - south
+     - M5
+     - 17
+     - x = 77.004 to 78.540
+   * - resets and clocks
+     - ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``, in that order
+     - south
+     - M5
+     - 4
+     - x = 98.124 to 98.412
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - south
+     - M5
+     - 106
+     - x = 110.124 to 120.204
+
+Port budgets
+------------
+
+The specification gives each functional interface, and the scan ports in ``shift``, a share of its clock period
+outside the block. In ``func`` the scan ports keep the share that they have in ``shift``. The minimum delay is 0 at
+every port. The block's timer counts each budget from the mean arrival of the port's clock at the block's registers,
+so an input budget of 450 ps means that the data must be at the pin 450 ps after the clock edge reaches those
+registers on average. That is the edge at the clock pin plus the mean insertion in the clock insertion table.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - reference streams
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - observation stream
+     - ``core_clk``
+     - 520 ps
+     - 520 ps
+   * - coefficient port
+     - ``core_clk``
+     - 425 ps
+     - 425 ps
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 940 ps
+     - 940 ps
+   * - scan, in ``shift``
+     - scan clock on both clock pins
+     - 2.0 ns
+     - 2.0 ns
+   * - scan chains 0 to 14, in ``func``
+     - ``core_clk``
+     - 0.47 ns
+     - 0.47 ns
+   * - scan chain 15, in ``func``
+     - ``axi_clk``
+     - 0.94 ns
+     - 0.94 ns
+
+The block's timing assumes a ``BUFx2_ASAP7_75t_L`` driving every input, clocks and resets included, and 4 fF on every
+output. The timing models leave that driver out, so your own driver takes its place. The block never stalls a stream
+once the core is out of reset. The coefficient outputs come straight from registers, and you may hold ``coef_ready``
+low for any time, since the solver then waits.
+
+Placing the instances
+---------------------
+
+The top owns every third M7 track across the block for the transmit buses that cross it. M7 is vertical in ASAP7, with
+a pitch of 0.064 um and a minimum width of 0.032 um (technology LEF), and the platform's ``make_tracks`` puts the M7
+tracks at x = 0.016 + 0.064 k um from the die origin. In the block's frame the tracks are k = 0 to 3070, and the top
+owns k = 0, 3, 6 and so on up to 3069 (``m7_top_period`` = 3 in the flow settings). These are the 1,024 tracks at
+x = 0.016 + 0.192 j um for j = 0 to 1023. The flow blocks them from the floorplan on, ``make check-m7`` fails on any
+block shape that covers one of them, and the abstract shows the block's own M7 shapes, so your router sees the tracks
+free.
+
+Only a minimum-width wire fits on an owned track. A wider M7 wire needs 72 nm of spacing, and the block's wires and via
+landings on the neighbouring free tracks are 32 nm from the edge of a minimum-width wire. Your M7 wires over the block
+must therefore be 32 nm wide and centred on the owned tracks. They must also cross the whole outline on M7 alone,
+because the abstract obstructs M6 and M8 everywhere.
+
+.. list-table:: Placement rules for each instance, in the top's coordinates
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - orientation
+     - N (R0) only
+   * - x of the instance origin
+     - a multiple of 0.192 um
+   * - y of the instance origin
+     - a multiple of 0.048 um
+   * - the top's M7 wires over the block
+     - 32 nm wide, on the top's tracks 0, 3, 6 and so on, counted from its first M7 track at x = 0.016 um
+
+The rules follow from the track grids. With the origin at x = 0.064 n, block track k falls on the top's track n + k,
+so the owned tracks are the top's tracks m for which m - n is a multiple of 3. The south pins are centred on the M5 grid
+(x = 0.012 + 0.048 i) and the west and east pins on the M4 grid (y = 0.012 + 0.048 i), so they land on your tracks
+when the origin's x and y are multiples of 0.048 um. Both conditions on x give a multiple of 0.192 um. Then n is a
+multiple of 3, and the owned tracks are your tracks 0, 3, 6 and so on. For example, an instance at x = 192.000 um owns
+your tracks m = 3000 + 3 j. The rules assume that your top uses the platform's ``make_tracks`` from a die origin at
+(0, 0). With another M7 offset, shift x by the difference.
+
+Place every instance in the N orientation. The specification fixes the streams on the west edge, the coefficient port
+on the east edge and the AXI4-Lite port, clocks, resets and scan on the south edge. A mirror about the vertical axis
+(MY) swaps the west and east edges, a mirror about the horizontal axis (MX) puts the south pins on the north edge, and
+R180 does both. No mirrored instance keeps the pin edges, so an instance must not be mirrored. The rotated orientations
+turn the block's M7 tracks horizontal and are ruled out as well.
+
+Power
+-----
+
+The supply pins are ten VSS and ten VDD straps on M9, which run north to south over the whole core. M8 and M9 carry
+only power, and the abstract obstructs both over the outline apart from these pins. Your grid meets the straps from
+above, through V9 from the Pad layer.
+
+.. list-table:: M9 supply pins (abstract of the signed run of commit 64e3329)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres, um
+     - Width
+     - Extent, um
+   * - VSS
+     - 10
+     - x = 2.48 + 20.88 i, i = 0 to 9
+     - 1.6 um
+     - y = 1.071 to 123.129
+   * - VDD
+     - 10
+     - x = 5.68 + 20.88 i, i = 0 to 9
+     - 1.6 um
+     - y = 1.071 to 123.129
+
+The pitch, width and offset are ``m9_pitch``, ``m9_width`` and ``m9_offset`` in the flow settings, and
+``flow/pdn_grid.tcl`` draws each VSS and VDD pair 1.6 um apart. The outermost straps lie 0.6 um inside the core's west
+edge and 1.08 um inside its east edge, so the Gram macro at the east edge has a pair over it.
+
+The specification allows a static drop of 2.5% of the supply per rail, and the drops of the block and the top add, so
+the limit is shared between them. The sign-off analyses the block with ideal supplies on every M9 pin shape, at the
+workload's power, with the specification's macro powers (2 mW for each 256x32 macro and 2.5 mW for each 128x64 macro)
+added to each macro. The static drop table gives the block's drop and the share that it leaves to you. Your share is
+the drop from your supply to every point of these straps, including the drop along them.
+
+The power estimate in the same table comes from the sign-off's workload, two uninterrupted adaptations back to back
+on the final netlist at the typical corner (0.7 V) with both clocks at speed. The macros have typical-only views, so
+their part is an estimate, and it includes the specification's macro powers, which the sign-off adds to what the views
+give. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
 
-Drive ``core_clk`` at 850 MHz and ``axi_clk`` at half that rate from the same source, with the rising edges of
-``axi_clk`` aligned to every other rising edge of ``core_clk``. The block's constraints time every path between the two
-clocks as synchronous, so the alignment at the block's pins is part of the timing budget. In scan shift both clock
-pins carry the 200 MHz scan clock in phase.
+Drive ``core_clk`` at 850 MHz and ``axi_clk`` at 425 MHz from the same source, with the rising edges of ``axi_clk``
+aligned to every other rising edge of ``core_clk`` at the block's pins. The constraints define ``axi_clk`` as
+``core_clk`` divided by 2 on its own port with no source latency, so every path between the two clocks is timed as
+synchronous, and the block's timing assumes that both pins see their common edges at the same time. Any misalignment
+between the pins adds to the skew of every path between the clocks. The table of slack between the clocks gives what
+the layout leaves on those paths, and so how much misalignment the block can absorb.
 
-Resets
-------
+Inside the block, delay buffers at the ``axi_clk`` pin bring its mean insertion at the registers within 30 ps of the
+mean ``core_clk`` insertion at SS and FF (``clock_match_ps`` in the flow settings, ``make check-clock-insertion``).
+Balance your trees to the mean insertion of each clock at the block's registers, which the clock insertion table gives
+for each corner, because the port budgets count from that mean. The timing models carry the minimum and maximum clock
+tree path of each clock pin. Their range can be wider than the registers', because it also covers the macros' clock
+pins, so use the register means for balancing.
 
-Both resets are asynchronous inputs, synchronized inside the block. Hold ``core_rst_n`` low for at least 8
-``core_clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles while the clocks run. Reset the stream sources
-with ``core_rst_n``, because the block counts samples from the first one it accepts after the core reset and expects the
-observation frame and the references to restart there.
+Every pin of both clock trees must see a slew of 80 ps or less, which the constraints of each mode state with
+``set_max_transition -clock_path``. Drive the clock ports so that the block's root buffers see no more than that.
 
-Streams and coefficients
-------------------------
+In scan shift both clock pins carry the 200 MHz scan clock in phase, as the section Scan describes.
 
-The streams are never stalled by the block. The coefficient port can be held off for any time by ``coef_ready``, and the
-solver then waits. The port's outputs come straight from registers, and ``coef_ready`` may arrive 425 ps into the
-cycle.
+Resets and stream restart
+-------------------------
 
-Physical
---------
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain
+inside the block, so your top needs no timing relation between a reset and the clocks. Inside the block the path from
+each reset pin to its synchronizer is bounded to one core period. Hold each reset low for at least its minimum length
+while both clocks run.
 
-The block is a rectangle of 1.6:1 with the streams on the west edge, the coefficient port on the east edge, and the
-AXI4-Lite port, clocks, resets and scan on the south edge. Signals use M1 to M7. Every third M7 track across the block is
-left free for the top's transmit buses, and the block's LEF shows those tracks as free. Power enters on the M9 straps,
-which are the block's supply pins, and M8 and M9 carry only power.
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
 
-The hand-off views are the GDS, the LEF, SS and FF Liberty, the routed netlist with its pin order, SPEF and the SDC of
-each mode. ``make views`` builds them from a clean checkout.
+   * - Reset
+     - Minimum length
+     - At 850 MHz and 425 MHz
+     - In cycles of the other clock
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - 9.41 ns
+     - 4 ``axi_clk`` cycles
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - 9.41 ns
+     - 8 ``core_clk`` cycles
+   * - both
+     - the longer of the two
+     - 9.41 ns
+     -
+
+The lengths in ns hold at the functional clock rates. With slower clocks, count the cycles.
+
+Reset the stream sources with ``core_rst_n``. The block numbers the samples of each stream from the first one that it
+accepts after the core reset, and it expects observation sample 0 to be the first sample of a four-sample frame and
+reference sample m to belong with observation sample 2m. A source that restarts its stream with the block's core reset
+meets both rules. ``tready`` stays low while the core is in reset.
+
+Scan
+----
+
+The block carries full scan in 16 chains. Chains 0 to 14 hold the ``core_clk`` flip-flops, cut into vertical stripes
+of equal count, and chain 15 holds the ``axi_clk`` flip-flops, so no chain crosses a clock. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The four flip-flops of the reset synchronizers are the only ones outside the chains.
+Every scan flip-flop feeds the next from its inverting output, so a chain of odd length delivers the complement of the
+bits shifted in.
+
+To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz scan clock, in phase. ``scan_en`` then
+opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
+the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
+
+.. list-table:: Scan chains (``make check-scan`` in the signed run of commit 64e3329)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Output
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - ``core_clk``
+     - 564
+     - true
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``core_clk``
+     - 565
+     - inverted
+   * - 15
+     - ``axi_clk``
+     - 109
+     - inverted
+
+A pattern takes 565 shift cycles to load through the longest chain, 2.825 us at 200 MHz. Pad the start of each load
+of the shorter chains. The shift check of the same run shifted 821 cycles through the routed netlist in Icarus, 565 to
+fill the chains and a 256-bit pseudo-random pattern behind them, with both resets held high, and every bit came through
+every chain. No ATPG was run, so the pattern count and the fault coverage are not known.
+
+Layout figures
+--------------
+
+The tables below hold the figures that change with the layout. Today every one comes from the signed run of commit
+64e3329, either from the sign-off and the project's checks in that run, or measured afterwards on the final database
+``build/dpd/6_final.odb`` and the views of that run, as each caption says.
+
+.. list-table:: Clock insertion in ps (signed run of commit 64e3329: sign-off check ``clocks`` and ``make
+   check-clock-insertion`` on extracted parasitics, and the clock tree paths of its timing models, rising edge)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the registers
+     - Registers, min to max
+     - Port registers, farthest from the mean
+     - Timing model, min to max
+   * - ``core_clk``
+     - SS
+     - 282.8
+     - 242.6 to 323.9
+     - 34.5
+     - 152.6 to 336.7
+   * - ``core_clk``
+     - TT
+     - 207.8
+     -
+     - 23.3
+     -
+   * - ``core_clk``
+     - FF
+     - 165.7
+     - 143.2 to 189.4
+     - 18.0
+     - 106.8 to 282.1
+   * - ``axi_clk``
+     - SS
+     - 291.1
+     - 288.3 to 293.7
+     - 2.8
+     - 280.0 to 292.4
+   * - ``axi_clk``
+     - TT
+     - 215.7
+     -
+     - 2.5
+     -
+   * - ``axi_clk``
+     - FF
+     - 170.9
+     - 168.8 to 173.3
+     - 2.5
+     - 164.6 to 172.7
+
+The mean ``core_clk`` insertion is 8.2 ps below the ``axi_clk`` one at SS and 5.1 ps below it at FF.
+
+.. list-table:: Slack between the clocks in ps (measured on the final database of the signed run of commit 64e3329
+   with its SS and FF SPEF and the ``func`` constraints, in an OpenSTA session outside the sign-off)
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``core_clk`` to ``axi_clk``
+     - +657.5
+     - +37.6
+     - +871.0
+     - +13.0
+   * - ``axi_clk`` to ``core_clk``
+     - +342.3
+     - +84.3
+     - +715.6
+     - +36.4
+
+When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
+difference, so in this layout it may lag by at most 13.0 ps. When it arrives earlier, the hold checks from ``axi_clk``
+to ``core_clk`` lose it, and it may lead by at most 36.4 ps. Both figures already allow for the 8 ps hold uncertainty.
+
+.. list-table:: Timing, slews and trees (signed run of commit 64e3329: sign-off checks ``slack``, ``electrical``,
+   ``clocks`` and ``size`` and ``make check-m7``, and tree and hold buffer counts measured on its final database)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
+     - +41.6 ps (``func``, SS)
+   * - worst hold slack
+     - +7.2 ps (FF)
+   * - worst slew of any pin
+     - 293.5 ps at SS, against the Liberty limit of 320 ps
+   * - worst load of a driver
+     - 18.16 fF at FF and 16.79 fF at SS, against 23.04 fF
+   * - worst slew at a register clock pin, TT
+     - 32.9 ps, against the sign-off's bar of 60 ps
+   * - ``core_clk`` tree
+     - 1,029 ``BUFx12_ASAP7_75t_L`` and 46 clock gates, at most 8 buffers from the pin, for 8,469 registers and 14
+       macro clock pins
+   * - ``axi_clk`` tree
+     - 9 ``BUFx4_ASAP7_75t_L`` delay buffers at the pin and 9 ``BUFx12_ASAP7_75t_L``, for 111 registers
+   * - hold buffers
+     - 6,187 (6,066 ``HB4xp67``, 12 ``HB1xp67``, 108 ``BUFx2``, 1 ``BUFx3``)
+   * - cells
+     - 74,755 placed cells, 10,278 um2, 55.7% of the core with the macros
+   * - M7 shapes
+     - 360 signal shapes in 93 nets and 16,419 supply shapes, none on the top's tracks, 5,592 shapes in the abstract
+
+.. list-table:: Static drop and power (signed run of commit 64e3329: sign-off checks ``ir`` and ``power``)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - the block's worst drop
+     - 1.25% (8.74 mV), at ``g_gram[3].u_gram.u_macro``
+     - 1.15% (8.08 mV), at ``g_gram[4].u_gram.u_macro``
+   * - left to the top, of 2.5% (17.5 mV at 0.7 V)
+     - 1.25 points (8.76 mV)
+     - 1.35 points (9.42 mV)
+
+.. list-table:: Power at TT on the workload, one instance (signed run of commit 64e3329: sign-off check ``power``)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - total
+     - 79.8 mW (19.55 uJ over the 245.15 us of the workload), 319 mW for four instances
+   * - macros
+     - 53.7 mW, of which 33.2 mW from their typical-only views and 20.5 mW the specification's macro powers
+   * - clock network
+     - 6.9 mW
+   * - sequential cells
+     - 9.6 mW
+   * - combinational cells
+     - 9.5 mW
+   * - leakage, within the parts above
+     - 1.2 mW
+
+What was checked
+----------------
+
+The signed run passed every check of the sign-off that applies to the block, 28 in all, among them setup and hold in
+``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5% OCV, slew and capacitance, routing, DRC, LVS,
+the power grid, the static drop and power. The project's own checks passed in the same run: the scan shift through
+every chain, the four-state reset run, the Vt mix, the free M7 tracks, the pins and outline, the ``axi_clk`` insertion
+and the hand-off views. The table says where each check stops.
+
+.. list-table:: Reach of the checks (signed run of commit 64e3329 and the extra DRC draws of the sign-off record of the
+   clean checkout)
+   :header-rows: 1
+
+   * - Area
+     - Checked
+     - Not checked
+   * - DRC
+     - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on the
+       same GDS (``--seed`` 2 to 5) passed too, and the five draws covered about 110 distinct windows, an estimate
+       from the window files. The sign-off also reran the router's rule check on the whole block and found no marker.
+     - The other windows against the kit's deck. Markers in the 17 rules that stock blocks also break (18,306 in the
+       signed draw) are not judged.
+   * - antenna
+     - ``check_antennas`` after detailed routing found nothing.
+     - The kit has no antenna rules, so the sign-off's antenna check had nothing to judge, and the abstract carries no
+       antenna figures for the pins.
+   * - LVS
+     - The GDS's metal and vias were traced to the cells' pins, with the macros taken as their LEF pins.
+     - No device was extracted, because the kit has no LVS deck.
+   * - macros
+     - Timing with a 10% derate on the macros' typical views, and power and drop with the specification's macro
+       powers added.
+     - The macros have no slow or fast view, so paths through them, power and drop are estimates. The GDS holds no
+       macro layout.
+   * - hand-off views
+     - ``make check-views`` holds them to each other: the same 289 signal pins in the netlist, abstract, pin order
+       and both models, a setup or clock-to-output arc on every pin that needs one, the insertion of both clocks, and
+       every FF delay below its SS twin (104 arcs).
+     - ``make check-views-top`` reads them as a top does, with the guard files applied, and compares each port's
+       slack with flat timing at SS and FF. In the clock tree balance run no port was optimistic by more than 8 ps
+       (worst +7.3 ps, setup of ``s_axis_ref2_tvalid`` at SS).
+   * - M7 over the block
+     - No block shape lies on the top's tracks.
+     - The block's parasitics were extracted without your wires on those tracks, so their coupling to the block's M7
+       nets is not in the SPEF.
+   * - scan
+     - Shift through every chain of the routed netlist.
+     - ATPG and capture.
+
+The views' Liberty models have scalar check arcs built with no slew at the data inputs, which accounts for most of the
+remaining difference from flat timing.

@@ -481,6 +481,41 @@ is 1 and every clock gate is open through its test enable. There are 16 scan cha
 flip-flops. The reset synchronizer flip-flops are the only flip-flops outside the chains. The RTL carries the scan ports,
 with ``scan_out`` tied low until the chains are stitched after synthesis.
 
+Clock tree
+----------
+
+``core_clk`` and ``axi_clk`` each get a tree of ``BUFx12`` buffers built by the tree builder. The 46 clock gates of
+``core_clk`` get trees of their own below them, and the builder joins them to a tree of the gates that it balances
+against the register tree with delay buffers. That balance is coarse: the gated branches' mean arrivals spread over
+90 ps at SS, so the flow balances them again from the timer's figures. A branch whose mean arrival lies more than
+5 ps after the register-weighted median is moved ahead of the builder's delay buffers. Then every branch, the register
+tree included, is delayed up to the latest one with ``BUFx4`` delay buffers at its input.
+
+The macros are taken off the tree before the builder runs, because it would give them a shallow tree of their own
+that arrives well before the registers. Their clock pins sit at the top of their pin channels, up to 75 um from any
+leaf of the register tree. Each channel gets a ``BUFx12`` at its mouth, fed from the register tree, and each macro a
+``BUFx16f`` beside its clock pins, so no clock wire is long and lightly driven. The balancing sets the mouth buffers'
+arrival 30 ps ahead of the registers' target, because the macros' inputs need a hold time of 50 ps in their typical-only views and their
+writes start from registers with little logic in between, while their reads gain the same 30 ps.
+
+After balancing, the scan flops of each chain are restitched so that the flops under one leaf buffer follow each
+other. The chain keeps its flops and its ports. A scan hop between two leaves, and above all between two gated
+branches, sees the skew and the derates of both clock paths, so it needs a hold buffer that a hop under one leaf does
+not.
+
+Every pin of both trees must have a slew of 80 ps or less, at every corner and in both modes, as each mode's
+constraints state with ``set_max_transition -clock_path``. The figure comes from the flops and the period:
+
+- The clock-to-output delay of ``SDFHx1`` at SS grows with the clock slew, from 72 ps at 20 ps to 83 ps at 80 ps
+  and 91 ps at 160 ps, and that time is lost from every path.
+- The flops' minimum pulse width equals the clock slew from 80 ps on. At 80 ps it stays 81 ps against the 588 ps high
+  phase at 850 MHz, which leaves room for the duty-cycle distortion of the eight or so stages of the tree.
+- A ``BUFx12`` drives a 30-flop cluster at 30 to 67 ps at SS, so 80 ps holds with a margin at every leaf, and it is
+  6.8% of the period.
+
+The project's own check measures the slew at every pin of both trees on the final layout, with extracted
+parasitics, at SS, TT and FF in ``func`` and ``shift`` (``make check-clock-slew``).
+
 Memories
 --------
 

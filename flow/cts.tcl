@@ -8,17 +8,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # Take the macros' clock pins off the clock nets
 # The tree builder would put the macros on a tree of their own that arrives well before the
-# registers, so they are hung on the register tree once it is built.
-set macro_clocks {}
+# registers, so they get buffers of their own once the register tree is built.
+set macro_clocks 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
+    incr macro_clocks
   }
 }
-puts "cts: took [llength $macro_clocks] macro clock pins off the tree"
+puts "cts: took $macro_clocks macro clock pins off the tree"
 
 # Build both trees
 estimate_parasitics -placement
@@ -26,40 +26,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -dont_use_dummy_load \
   -repair_clock_nets
 
-# Hang each macro clock pin on the nearest leaf of its own clock
-# The distance is taken from the middle of the macro's bottom edge, which faces the registers.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  set root [regsub {^clknet_leaf_\d+_} [$net getName] {}]
-  lassign [$inst getLocation] x y
-  lappend leaves [list $root $net $x $y]
-}
-foreach entry $macro_clocks {
-  lassign $entry iterm root
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [$box yMin]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_root net leaf_x leaf_y
-    if {$leaf_root ne $root} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf of $root for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {double($best_distance) / $dbu}]]
-}
+# Balance the branches and clock the macros
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
 
 # Measure mean insertion at the registers in ps
 proc insertion {clock corner} {

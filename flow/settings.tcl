@@ -63,6 +63,19 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 # The axi_clk root is delayed until its mean insertion is within this of core_clk's at SS and FF
 set clock_match_ps 30
+# Clock branches are balanced at SS to within this of their target
+set balance_tolerance 5
+# Delay of one clock delay buffer at SS, until a branch's own is measured
+set delay_step_ps 20
+# Macros whose clock pins are closer than this share a mouth buffer. Their buffers are
+# placed this far from the pins and the macros' bottom edge.
+set macro_group_span 12
+set macro_buffer_offset 1.5
+set macro_pin_buffer BUFx16f_ASAP7_75t_L
+# A mouth buffer is moved up the register tree only to a driver within this distance
+set macro_reach 60
+# The macros' clock leads the registers' by this, for the long hold time of their inputs
+set macro_clock_lead 30
 set repair_corners {SS FF}
 set hold_margin 15
 # Percent of the Liberty slew and capacitance limits kept free after global route

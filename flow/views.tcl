@@ -6,7 +6,29 @@ set mode $::env(VIEW_MODE)
 set views $build_dir/views
 set ::clock_tree_built 1
 set ::timing_model_view 1
+
+# Note the widest global derates as the constraints set them
+set derates {early 1.0 late 1.0}
+proc note_derate {call operation} {
+  global derates
+  set words [lrange $call 1 end]
+  set values [lsearch -all -inline -not $words -*]
+  if {[llength $values] != 1} {
+    return
+  }
+  if {"-early" in $words} {
+    dict set derates early [expr {min([dict get $derates early], $values)}]
+  }
+  if {"-late" in $words} {
+    dict set derates late [expr {max([dict get $derates late], $values)}]
+  }
+}
+trace add execution set_timing_derate enter note_derate
 open_design $build_dir/6_final.odb $corner constraints/$mode.sdc
+trace remove execution set_timing_derate enter note_derate
+if {[dict get $derates late] <= [dict get $derates early]} {
+  error "views: the constraints set no global early and late derates"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set name [string tolower $corner]
@@ -96,6 +118,153 @@ if {$mode ne "func"} {
   exit
 }
 
+# Give the clock ports the slew of the port driver
+# The model leaves the driver's delay to the top, but an ideal edge at the clock ports would make every
+# clock-to-output arc fast. SDC cannot remove a driving cell, so the timer's own command clears it once
+# the slews are read.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_ports [get_full_name $source]]
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $clock_ports
+foreach port $clock_ports {
+  set slews {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      dict set slews $side $edge [get_property $port slew_${side}_$edge]
+    }
+  }
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+  dict for {side edges} $slews {
+    dict for {edge slew} $edges {
+      set_input_transition -$side -$edge $slew $port
+    }
+  }
+  puts [format "views: %s slew %.1f to %.1f ps" [get_full_name $port] \
+    [tcl::mathfunc::min {*}[dict values [dict get $slews min]]] [tcl::mathfunc::max {*}[dict values [dict get $slews max]]]]
+}
+
 # Write the timing model of the corner
 write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
 puts "views: wrote $views/${design}_$name.lib"
+
+# Earliest or latest arrival of each transition at a pin, from its launching clock edge
+proc transition_arrivals {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) clk_src } [$path tag] -> clock mark]} continue
+      set clock [sta::find_clock $clock]
+      if {$clock eq "NULL"} continue
+      set time [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+      if {[dict exists $found $transition]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $transition]]
+      }
+      dict set found $transition $time
+    }
+    $paths finish
+  }
+  return [lmap time [dict values $found] {sta::time_sta_ui $time}]
+}
+
+# Worst margin of the clocked checks behind an input, without the arrival at the port
+proc input_margin {port side} {
+  set worst ""
+  foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_path_delay] || [$end is_unconstrained]} continue
+    set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    set margin [expr {$side eq "max" ? [$end data_required_time] - $delay : $delay - [$end data_required_time]}]
+    set margin [sta::time_sta_ui $margin]
+    set worst [expr {$worst eq "" ? $margin : min($worst, $margin)}]
+  }
+  return $worst
+}
+
+# Measure the ports with the derates, then without them as the model carries them
+set clock_port_names [lmap port $clock_ports {get_full_name $port}]
+set ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] ni $clock_port_names} {
+    lappend ports [get_full_name $port]
+  }
+}
+set timing {}
+foreach analysis {derated nominal} {
+  if {$analysis eq "nominal"} {
+    unset_timing_derate
+  }
+  foreach port_name $ports {
+    set port [get_ports $port_name]
+    if {[get_property $port direction] eq "input"} {
+      dict set timing $analysis $port_name [list [input_margin $port max] [input_margin $port min]]
+    } else {
+      set pin [sta::get_port_pin $port]
+      dict set timing $analysis $port_name [list [transition_arrivals $pin max] [transition_arrivals $pin min]]
+    }
+  }
+}
+
+# Stop if no input reaches a check or no output is launched by a clock
+foreach direction {input output} {
+  set reached 0
+  foreach port_name $ports {
+    if {[get_property [get_ports $port_name] direction] eq $direction && [llength [lindex [dict get $timing derated $port_name] 0]]} {
+      incr reached
+    }
+  }
+  if {!$reached} {
+    error "views: no $direction port has a clocked path to measure its guard on"
+  }
+}
+
+# Write the OCV guard of each port
+# write_timing_model leaves out the derates and writes the clock-to-output arcs from the max analysis
+# alone. The file holds one line per port under the header 'port setup_ps hold_ps', and a top moves each
+# port's max delay later by its setup guard and its min delay earlier by its hold guard.
+# An input's guard is what the derates take from its worst check margin, which is (1 - early) of the
+# capture insertion plus (late - 1) of the port path for setup, and the converse for hold. A top derates
+# the clock-to-output arcs like any cell arc, so an output's hold guard is the early-derated arc less the
+# earliest arrival, and its setup guard the latest arrival less the late-derated arc. A guard is never
+# negative, so that it never loosens a budget, and it is 0 where a port reaches no clocked check.
+set early [dict get $derates early]
+set late [dict get $derates late]
+set guard_file [open $views/${design}_${name}_ocv.txt w]
+puts $guard_file "port setup_ps hold_ps"
+set ranges {}
+set raised {}
+foreach port_name $ports {
+  lassign [dict get $timing derated $port_name] derated_setup derated_hold
+  lassign [dict get $timing nominal $port_name] nominal_setup nominal_hold
+  if {[get_property [get_ports $port_name] direction] eq "input"} {
+    set direction input
+    set setup [expr {$derated_setup eq "" ? 0.0 : $nominal_setup - $derated_setup}]
+    set hold [expr {$derated_hold eq "" ? 0.0 : $nominal_hold - $derated_hold}]
+  } else {
+    set direction output
+    set setup [expr {[llength $derated_setup] ? [tcl::mathfunc::max {*}$derated_setup] - $late * [tcl::mathfunc::max {*}$nominal_setup] : 0.0}]
+    set hold [expr {[llength $derated_hold] ? $early * [tcl::mathfunc::min {*}$nominal_setup] - [tcl::mathfunc::min {*}$derated_hold] : 0.0}]
+  }
+  foreach check {setup hold} {
+    if {[set $check] < -0.05} {
+      dict lappend raised $check [format "%s %.1f" $port_name [set $check]]
+    }
+    set $check [expr {max([set $check], 0.0)}]
+  }
+  puts $guard_file [format "%s %.1f %.1f" $port_name $setup $hold]
+  dict lappend ranges "$direction setup" $setup
+  dict lappend ranges "$direction hold" $hold
+}
+close $guard_file
+puts [format "views: derates %s to %s, %d ports guarded" $early $late [llength $ports]]
+dict for {key values} $ranges {
+  puts [format "views: %s guard %.1f to %.1f ps" $key [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+dict for {check found} $raised {
+  puts "views: [llength $found] $check guards below 0 written as 0: [join [lrange [lsort -real -index 1 $found] 0 4] {, }]"
+}
+puts "views: wrote $views/${design}_${name}_ocv.txt"

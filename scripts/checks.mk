@@ -6,9 +6,11 @@ CHECKS_DIR ?= build/checks
 # The scan shift runs on the placed database until a final one exists
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
 
-.PHONY: checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views test-checks
+.PHONY: checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
+  check-views-top test-checks
 
-checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views
+checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
+  check-views-top
 
 check-scan:
 	@scripts/checks/check_scan.sh $(SCAN_ODB) $(CHECKS_DIR)/scan
@@ -43,6 +45,11 @@ check-clock-insertion:
 check-views:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/checks/check_views.py $(B)/views dpd signoff/dpd.toml 2>&1 | tee $(CHECKS_DIR)/views.log
+
+# The views as a chip top reads them: port slack through the models against the flat run at SS
+# and FF, and the abstract's pins and free M7 tracks in a top floorplan
+check-views-top:
+	@scripts/checks/check_views_top.sh $(B)/views $(CHECKS_DIR)/views_top
 
 # Each check must fail on a broken copy of its input
 test-checks:

@@ -5,7 +5,7 @@ set -u -o pipefail
 odb=${1:-build/dpd/6_final.odb}
 sdc_dir=${2:-constraints}
 work=${3:-build/checks/clock_slew}
-corners="SS FF"
+corners="SS TT FF"
 
 # Find clock-path slew limits, with continued lines joined and comments dropped
 shopt -s nullglob

@@ -99,6 +99,45 @@ sed 's/\bcoef_valid\b/coef_valid_x/' "$views/dpd.lef" >"$work/views_lef_pin/dpd.
 expect_failure views_lef_pin "coef_valid is in the netlist but not in the LEF" \
   scripts/checks/check_views.py "$work/views_lef_pin"
 
+# Views read by a top, at SS: a fast clock-to-output arc in the model, an M7 obstruction on a free track,
+# and an OCV guard file without coef_ready
+for case in views_top_arc views_top_m7 views_top_guard; do
+  mkdir -p "$work/$case"
+  for file in dpd.v dpd.lef dpd.pins dpd_ss.lib dpd_ss.spef dpd_ss_ocv.txt; do
+    ln -sf "$(realpath "$views/$file")" "$work/$case/$file"
+  done
+done
+rm "$work/views_top_arc/dpd_ss.lib"
+python3 - "$views/dpd_ss.lib" "$work/views_top_arc/dpd_ss.lib" <<'EOF'
+import re
+import sys
+
+# Halve the clock-to-output delays of coef_valid
+text = open(sys.argv[1]).read()
+start = text.index('pin("coef_valid")')
+end = text.index("pin(", start + 1)
+pattern = r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)'
+scaled = re.sub(pattern, lambda match: match.group(1) + ",".join(f"{float(value) / 2:.5f}" for value in match.group(2).split(",")),
+                text[start:end])
+open(sys.argv[2], "w").write(text[:start] + scaled + text[end:])
+EOF
+rm "$work/views_top_m7/dpd.lef"
+sed '/^ *LAYER M7 ;/a\        RECT 19.2 50 19.232 50.5 ;' "$views/dpd.lef" >"$work/views_top_m7/dpd.lef"
+rm "$work/views_top_guard/dpd_ss_ocv.txt"
+grep -v '^coef_ready ' "$views/dpd_ss_ocv.txt" >"$work/views_top_guard/dpd_ss_ocv.txt"
+if cmp -s "$views/dpd_ss.lib" "$work/views_top_arc/dpd_ss.lib" || cmp -s "$views/dpd.lef" "$work/views_top_m7/dpd.lef" ||
+    cmp -s "$views/dpd_ss_ocv.txt" "$work/views_top_guard/dpd_ss_ocv.txt"; then
+  echo "test: the coef_valid arcs, the M7 obstructions or the coef_ready guard were not found in the views"
+  missed=$((missed + 1))
+else
+  expect_failure views_top_arc "SS coef_valid setup slack .* optimistic by +[0-9][0-9][0-9]" \
+    env TOP_CORNERS=SS scripts/checks/check_views_top.sh "$work/views_top_arc" "$work/views_top_arc/work"
+  expect_failure views_top_m7 "M7 obstruction at x 19.200 to 19.232 um.* free track at x 19.216 um" \
+    env TOP_CORNERS=SS scripts/checks/check_views_top.sh "$work/views_top_m7" "$work/views_top_m7/work"
+  expect_failure views_top_guard "dpd_ss_ocv.txt gives no guard for coef_ready" \
+    env TOP_CORNERS=SS scripts/checks/check_views_top.sh "$work/views_top_guard" "$work/views_top_guard/work"
+fi
+
 if [ $missed -ne 0 ]; then
   echo "test: $missed broken inputs were not caught"
   exit 1
