@@ -11,3 +11,6 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-24-signoff-from-clean-checkout-final,2026-12-24,aab7265,2,final,41.6,0.0,7.2,0,0,23724.6,55.7,74755,clean checkout make signoff; SIGNOFF FAIL on stale IR pending rows (drop 1.25% VDD 1.15% VSS) and 5 slew pins up to 322.2 ps at SS
 2026-12-24-signoff-from-clean-checkout-eco,2026-12-24,2ca5332,2,final,41.6,0.0,7.2,0,0,23724.6,55.7,74755,working tree of 2ca5332 with the ECO applied to a fresh database; one SLVT swap; make signoff SIGNOFF_FLAGS=--record SIGNOFF PASS
 2026-12-24-signoff-from-clean-checkout-release,2026-12-24,64e3329,2,final,41.6,0.0,7.2,0,0,23724.6,55.7,74755,clean checkout make signoff in 1 h 21 min; SIGNOFF PASS with record compared; every own check passed
+2026-12-24-clock-tree-balance-cts,2026-12-24,1472ac7,2,cts,21.1,0.0,14.7,,,23724.6,54.1,70909,propagated clocks placement estimate SS and FF; hold is FF; 2281 hold buffers; core_clk skew 36.8 ps SS; working tree with the balanced tree and scan order
+2026-12-24-clock-tree-balance-grt,2026-12-24,1472ac7,2,grt,1.6,0.0,8.1,0,,23724.6,54.1,70979,global route estimate SS and FF; hold is FF; 65 hold buffers; working tree
+2026-12-24-clock-tree-balance-full,2026-12-24,1472ac7,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,make signoff of the working tree in an empty build folder (not a clean checkout); every check but record passed and record was renewed; clock-tree slew 70.8 ps SS; IR 1.35%

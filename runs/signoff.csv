@@ -2,17 +2,17 @@ name,figure,value
 dpd,bench_gram_cycles,71709
 dpd,bench_gram_lanes,2
 dpd,bench_solve_cycles,31423
-dpd,cell_area_um2,10278.3
+dpd,cell_area_um2,9898.68
 dpd,core_area_um2,23724.6
 dpd,die_area_um2,24412.8
 dpd,excepted_endpoints,16
 dpd,exceptions,4
 dpd,gram_lane_cycles,143418
-dpd,hold_slack_ns,0.007221
+dpd,hold_slack_ns,0.006679
 dpd,max_delays_ns,1.176
 dpd,period_ns,1.176
-dpd,power_mw,79.7517
-dpd,setup_slack_ns,0.041586
+dpd,power_mw,79.7766
+dpd,setup_slack_ns,0.041541
 dpd,synth_cells,69019
 dpd,timed_endpoints,35744
-dpd,wire_length_um,377453
+dpd,wire_length_um,374155

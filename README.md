@@ -13,56 +13,59 @@ The routed block without its supply grid (`make picture`).
 
 ## Targets and results
 
-Figures come from the full sign-off run recorded in `runs/2026-12-24-signoff-from-clean-checkout.rst`: `make signoff
-SIGNOFF_FLAGS=--record` on the stages of a rebuild from a clean checkout (RTL of commit ad521ec, `LANES` = 2), with the
-flow and checks of the commit that holds that record. The table names another run where it uses one. The macro views
-are typical-only, so paths through the macros, power and IR drop are estimates.
+Figures come from the full run recorded in `runs/2026-12-24-clock-tree-balance.rst`: `make signoff` from synthesis in
+an empty build folder with the working tree of the commit that holds that record (RTL of commit ad521ec, `LANES` = 2),
+then `signoff run --record`. That run was not made from a clean checkout. The table names another run where it uses
+one. The macro views are typical-only, so paths through the macros, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +41.6 ps worst setup over func and shift, SS, TT and FF | full sign-off |
-| Hold at SS and FF | >= 0 | +7.2 ps worst (FF) | full sign-off |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +41.5 ps worst setup over func and shift, SS, TT and FF | full sign-off |
+| Hold at SS and FF | >= 0 | +6.7 ps worst (FF) | full sign-off |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 71,709 x 2 = 143,418 | bench `workload` |
 | Solve | < 40,000 cycles | 31,423 | bench `workload` |
-| Cells | about 50,000 | 64,985 logic cells at synthesis, 74,755 placed cells after the tree and repair | first synthesis record, full sign-off |
-| Outline | 1.6:1 | 194.40 x 122.04 um core (1.593) | check-pins |
-| Starting utilization | 52% | 51.8%; 55.7% after the tree and repair | check-pins, final stage |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | -8.2 ps at SS, -5.1 ps at FF (extracted) | check-clock-insertion |
-| SLVT share | <= 35% | 0.03% (22 cells) | check-vt |
+| Cells | about 50,000 | 64,985 logic cells at synthesis, 70,979 placed cells after the tree and repair | first synthesis record, full sign-off |
+| Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2) | check-pins, full sign-off `goals` |
+| Starting utilization | 52% | 51.9%; 54.1% after the tree and repair | check-pins, final stage |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | -10.7 ps at SS, -5.9 ps at FF (extracted) | check-clock-insertion |
+| SLVT share | <= 35% | 0.00% | check-vt |
 | Every third M7 track free | no wire on the top's tracks | 0 shapes on 1,024 owned tracks | check-m7 |
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
 | Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows, and four more draws) and lvs pass | full sign-off, drc seeds 2 to 5 |
-| Static IR drop | <= 2.5% per rail | 1.25% VDD, 1.15% VSS | full sign-off |
+| Static IR drop | <= 2.5% per rail | 1.35% worst rail | full sign-off |
 | Slew and capacitance | Liberty limits | no pin over its limit in either mode | full sign-off |
-| Power | | 79.8 mW at TT on the workload (estimate) | full sign-off |
+| Clock-tree slew | <= 80 ps at every tree pin (constraints) | 70.8 ps SS, 64.3 ps TT, 63.3 ps FF, both modes | check-clock-slew |
+| `core_clk` skew at the registers | aim under 50 ps at SS | 43.7 ps SS, 34.7 ps FF (extracted) | check-clock-insertion |
+| Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF, none optimistic by more | check-views-top |
+| Power | | 79.8 mW at TT on the workload, 7.2 mW of it in the clock (estimate) | full sign-off |
 | Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | `make signoff-function` |
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | mutation record |
 
 ## Status
 
-`make signoff` ends in **SIGNOFF PASS**: 28 checks pass and frozen, antenna, rebuilt, levels, faults and record are
-not applicable (record because that run wrote `runs/signoff.csv`). The project's own checks pass on the same block:
-scan shift through all 16 chains, the four-state reset run, the Vt mix, the free M7 tracks, pins and outline, `axi_clk`
-insertion against `core_clk`, and the hand-off views. `signoff/pending` is empty.
-
-A fresh clone of commit 64e3329, with `build/` linked to an empty folder, ran `make signoff` from synthesis to the end
-in 1 h 21 min and gave the same figures: SIGNOFF PASS with `record` compared (19 of 19 figures within 2%), and every
-own check passing (`lock` is not applicable there, since a clone outside the project's home has no specification lock
-to compare; it passes in place). An earlier clean rebuild, of commit aab7265 before the ECO stage existed, failed on
-stale pending rows of the old IR drop and left 5 pins at 320.4 to 322.2 ps against the 320 ps slew limit; the ECO
-stage (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps the driver of such a net for its SLVT twin and draws no wire
-(sign-off record).
+The block was signed off at commit 64e3329 (SIGNOFF PASS from a clean checkout, `runs/2026-12-24-signoff-from-clean-checkout.rst`).
+The clock tree has since been rebuilt: the clock gates' branches and the macros' clocks are balanced from the timer's
+figures, the macros get buffers of their own beside their clock pins, and the scan chains are ordered by clock leaf
+(`runs/2026-12-24-clock-tree-balance.rst`). The constraints now limit the clock paths to 80 ps. A full `make signoff` of
+this working tree in an empty build folder passed every sign-off check but `record` (which still held the old block's
+cell area) and every own check; `signoff run --record` on the same stages then gave SIGNOFF PASS and renewed
+`runs/signoff.csv`. That run was not made from a clean checkout of the commit, so the
+new block is not yet signed off from one. `signoff/pending` is empty.
 
 Weak points, each written down in the run records:
 
-- The clock gates are balanced against free branches only by the tree builder's own delay insertion, and the tap
-  register spreads over 87 um instead of the planned 27 um (clock-tree and routing record).
-- `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws (`signoff run
-  --only drc --seed 2` to `5`) passed too; by the extent of their M3 shapes the five draws covered about 110 distinct
-  windows. The rest of the die is checked only by the router's own rule check in `routing`, which passes.
-- The macros have typical views only, so their timing, power and IR drop are estimates.
-- No top has read the hand-off views: `check-views` holds them to each other (pins, arcs, FF faster than SS), which is
-  not a top's timing.
+- The clock gates' branches end within about 20 ps of their target, because a delay buffer adds 20 to 30 ps at SS.
+  The tap register spreads over 87 um instead of the planned 27 um (clock-tree and routing record).
+- `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on the earlier
+  block (`signoff run --only drc --seed 2` to `5`) passed too. The rest of the die is checked only by the router's own
+  rule check in `routing`, which passes.
+- The macros have typical views only, so their timing, power and IR drop are estimates, and their clock pins have no
+  transition limit of their own: the project's slew check holds them to the constraints' 80 ps.
+- The hand-off Liberty views carry no OCV derates and only max clock-to-output arcs (a limit of OpenSTA's
+  `write_timing_model`). `make views` therefore writes a guard file per corner (`dpd_ss_ocv.txt`, `dpd_ff_ocv.txt`)
+  with each port's setup and hold guard, which a top applies to its port budgets, and `check-views-top` compares such a
+  top with flat timing. Its worst setup difference at SS is +7.3 ps against the 8 ps tolerance, most of it from the
+  models' scalar check arcs, built with no slew at the data inputs.
 - The ECO can only mend a slew miss whose driver has an SLVT twin; a capacitance miss, or a net that needs a new buffer,
   stops the stage, because rerouting changed nets in a new session made the router take every net (sign-off record).
 
