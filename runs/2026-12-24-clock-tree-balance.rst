@@ -195,6 +195,10 @@ Setup is 0.1 ps and hold 0.5 ps lower than on the signed block, and the static d
 inside their limits. The signed scripts were not kept, because their layout breaks the clock-path slew limit at every
 macro clock pin by a factor of seven. The hold buffers fell by 56%; ``core_clk`` skew at SS is under the 50 ps aim.
 
+``signoff run signoff/dpd.toml --release`` on the same stages, for information, ended in SIGNOFF PASS (29 passed,
+``record`` compared; frozen, antenna, rebuilt, levels and faults not applicable) and held nothing open. It is not
+the release run, which must be made on the build of a clean checkout.
+
 Not done or open
 ----------------
 
