@@ -5,14 +5,10 @@ The ``dpd`` block is a flat ASAP7 hard macro that adapts the two-band predistort
 identical instances, one for each path, from one set of hand-off views. The ports, registers and reset behaviour are
 specified in the interface specification, and the design itself in the design plan.
 
-The figures in these notes come from the signed run of commit 64e3329, the run
-``2026-12-24-signoff-from-clean-checkout-release`` in the table of runs. It ran ``make signoff`` on a clean checkout of
-that commit, ended in SIGNOFF PASS, and repeated every figure that the sign-off had recorded (sign-off record of the
-clean checkout). Figures that follow from the layout are kept in the tables of the section Layout figures, and each
-table names its run. The clock tree has since been rebuilt and a new layout made from it, whose figures are in the
-clock tree balance record (run ``2026-12-24-clock-tree-balance-full`` in the table of runs). That run was not made
-from a clean checkout, so these notes keep the signed run's figures and quote the new run only where the rebuilt tree
-changed what you must do.
+The figures in these notes come from the release run of commit 198a3f1, the run ``2026-12-24-release-1.0`` in the
+table of runs. It ran ``make signoff`` on a clean checkout of that commit with ``build/`` linked to an empty folder,
+ended in SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well (release record). Figures that
+follow from the layout are kept in the tables of the section Layout figures, and each table names its run.
 
 Hand-off views
 --------------
@@ -66,7 +62,7 @@ The pin order file ``build/dpd/views/dpd.pins`` is the reference for pin positio
 (``left``, ``right`` or ``bottom``), the offset of the pin's centre along that edge in um from the origin, the pin name,
 its direction and its layer, and its lines are sorted by edge and offset.
 
-.. list-table:: Pins by interface (pin order file of the signed run of commit 64e3329)
+.. list-table:: Pins by interface (pin order file of the release run of commit 198a3f1)
    :header-rows: 1
 
    * - Interface
@@ -225,7 +221,7 @@ The supply pins are ten VSS and ten VDD straps on M9, which run north to south o
 only power, and the abstract obstructs both over the outline apart from these pins. Your grid meets the straps from
 above, through V9 from the Pad layer.
 
-.. list-table:: M9 supply pins (abstract of the signed run of commit 64e3329)
+.. list-table:: M9 supply pins (abstract of the release run of commit 198a3f1)
    :header-rows: 1
 
    * - Net
@@ -321,15 +317,16 @@ Scan
 
 The block carries full scan in 16 chains. Chains 0 to 14 hold the ``core_clk`` flip-flops, cut into vertical stripes
 of equal count, and chain 15 holds the ``axi_clk`` flip-flops, so no chain crosses a clock. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The four flip-flops of the reset synchronizers are the only ones outside the chains.
-Every scan flip-flop feeds the next from its inverting output, so a chain of odd length delivers the complement of the
-bits shifted in.
+``scan_in[i]`` to ``scan_out[i]``. Within a chain the flip-flops of one clock leaf follow each other, so that few
+shift hops cross between branches of the tree. The four flip-flops of the reset synchronizers are the only ones
+outside the chains. Every scan flip-flop feeds the next from its inverting output, so a chain of odd length delivers
+the complement of the bits shifted in.
 
 To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz scan clock, in phase. ``scan_en`` then
 opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
 the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
 
-.. list-table:: Scan chains (``make check-scan`` in the signed run of commit 64e3329)
+.. list-table:: Scan chains (``make check-scan`` in the release run of commit 198a3f1)
    :header-rows: 1
 
    * - Chains
@@ -357,11 +354,13 @@ every chain. No ATPG was run, so the pattern count and the fault coverage are no
 Layout figures
 --------------
 
-The tables below hold the figures that change with the layout. Today every one comes from the signed run of commit
-64e3329, either from the sign-off and the project's checks in that run, or measured afterwards on the final database
-``build/dpd/6_final.odb`` and the views of that run, as each caption says.
+The tables below hold the figures that change with the layout. Every one comes from the release run of commit
+198a3f1, either from the sign-off and the project's checks in that run, or from ``make layout-figures`` run afterwards
+on that run's final database ``build/dpd/6_final.odb`` with its views' SPEF and the ``func`` constraints, one corner a
+session. That target measures the slack between the clocks, the clock trees and the hold buffers, and was added after
+the release commit.
 
-.. list-table:: Clock insertion in ps (signed run of commit 64e3329: sign-off check ``clocks`` and ``make
+.. list-table:: Clock insertion in ps (release run of commit 198a3f1: sign-off check ``clocks``, ``make
    check-clock-insertion`` on extracted parasitics, and the clock tree paths of its timing models, rising edge)
    :header-rows: 1
 
@@ -373,45 +372,48 @@ The tables below hold the figures that change with the layout. Today every one c
      - Timing model, min to max
    * - ``core_clk``
      - SS
-     - 282.8
-     - 242.6 to 323.9
-     - 34.5
-     - 152.6 to 336.7
+     - 304.6
+     - 280.0 to 323.7
+     - 23.1
+     - 243.5 to 310.2
    * - ``core_clk``
      - TT
-     - 207.8
+     - 224.7
      -
-     - 23.3
+     - 17.7
      -
    * - ``core_clk``
      - FF
-     - 165.7
-     - 143.2 to 189.4
-     - 18.0
-     - 106.8 to 282.1
+     - 178.9
+     - 163.5 to 198.2
+     - 14.2
+     - 147.0 to 192.9
    * - ``axi_clk``
      - SS
-     - 291.1
-     - 288.3 to 293.7
+     - 315.3
+     - 312.5 to 318.0
      - 2.8
-     - 280.0 to 292.4
+     - 306.6 to 319.7
    * - ``axi_clk``
      - TT
-     - 215.7
+     - 233.5
      -
-     - 2.5
+     - 2.6
      -
    * - ``axi_clk``
      - FF
-     - 170.9
-     - 168.8 to 173.3
-     - 2.5
-     - 164.6 to 172.7
+     - 184.8
+     - 182.7 to 187.4
+     - 2.6
+     - 179.8 to 188.2
 
-The mean ``core_clk`` insertion is 8.2 ps below the ``axi_clk`` one at SS and 5.1 ps below it at FF.
+The mean ``core_clk`` insertion is 10.7 ps below the ``axi_clk`` one at SS and 5.9 ps below it at FF. The register
+figures are the means of the early and late arrivals with the ``BUFx2_ASAP7_75t_L`` that the constraints put at each
+clock port, while the timing models leave that driver's delay out (section Hand-off views), so the two ranges differ by
+some picoseconds. The models' ``core_clk`` range also covers the macros' clock pins, which the tree clocks about 30 ps
+ahead of the registers for the macros' input hold. Balance to the register means.
 
-.. list-table:: Slack between the clocks in ps (measured on the final database of the signed run of commit 64e3329
-   with its SS and FF SPEF and the ``func`` constraints, in an OpenSTA session outside the sign-off)
+.. list-table:: Slack between the clocks in ps (release run of commit 198a3f1: ``make layout-figures``)
    :header-rows: 1
 
    * - Paths
@@ -420,101 +422,107 @@ The mean ``core_clk`` insertion is 8.2 ps below the ``axi_clk`` one at SS and 5.
      - FF setup
      - FF hold
    * - ``core_clk`` to ``axi_clk``
-     - +657.5
-     - +37.6
-     - +871.0
-     - +13.0
+     - +667.5
+     - +30.0
+     - +879.7
+     - +6.7
    * - ``axi_clk`` to ``core_clk``
-     - +342.3
-     - +84.3
-     - +715.6
-     - +36.4
+     - +336.8
+     - +85.9
+     - +709.0
+     - +39.7
 
 When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
-difference, so in this layout it may lag by at most 13.0 ps. When it arrives earlier, the hold checks from ``axi_clk``
-to ``core_clk`` lose it, and it may lead by at most 36.4 ps. Both figures already allow for the 8 ps hold uncertainty.
+difference, so in this layout it may lag by at most 6.7 ps. When it arrives earlier, the hold checks from ``axi_clk``
+to ``core_clk`` lose it, and it may lead by at most 39.7 ps. Both figures already allow for the 8 ps hold uncertainty.
+The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``resp_rdata[18]`` to
+``s_axi_rdata[18]``), so align the two clocks at the pins with ``axi_clk`` early rather than late.
 
-.. list-table:: Timing, slews and trees (signed run of commit 64e3329: sign-off checks ``slack``, ``electrical``,
-   ``clocks`` and ``size`` and ``make check-m7``, and tree and hold buffer counts measured on its final database)
+.. list-table:: Timing, slews and trees (release run of commit 198a3f1: sign-off checks ``slack``, ``electrical``,
+   ``clocks`` and ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
-     - +41.6 ps (``func``, SS)
+     - +41.5 ps (``func``, SS)
    * - worst hold slack
-     - +7.2 ps (FF)
+     - +6.7 ps (FF)
    * - worst slew of any pin
-     - 293.5 ps at SS, against the Liberty limit of 320 ps
+     - 285.8 ps at SS, against the Liberty limit of 320 ps
    * - worst load of a driver
-     - 18.16 fF at FF and 16.79 fF at SS, against 23.04 fF
+     - 18.05 fF at FF and 15.67 fF at SS, against 23.04 fF
+   * - worst slew at any pin of either clock tree
+     - 70.8 ps at SS, 64.3 ps at TT and 63.3 ps at FF in both modes, against the constraints' 80 ps
    * - worst slew at a register clock pin, TT
-     - 32.9 ps, against the sign-off's bar of 60 ps
+     - 46.6 ps, against the sign-off's bar of 60 ps
    * - ``core_clk`` tree
-     - 1,029 ``BUFx12_ASAP7_75t_L`` and 46 clock gates, at most 8 buffers from the pin, for 8,469 registers and 14
-       macro clock pins
+     - 1,031 ``BUFx12_ASAP7_75t_L``, 80 ``BUFx4_ASAP7_75t_L`` delay buffers, 9 ``BUFx16f_ASAP7_75t_L`` macro clock
+       buffers and 46 clock gates, at most 10 cells from the pin, for 8,469 registers and 14 macro clock pins
    * - ``axi_clk`` tree
-     - 9 ``BUFx4_ASAP7_75t_L`` delay buffers at the pin and 9 ``BUFx12_ASAP7_75t_L``, for 111 registers
+     - 10 ``BUFx4_ASAP7_75t_L`` delay buffers and 9 ``BUFx12_ASAP7_75t_L``, at most 12 cells from the pin, for 111
+       registers
    * - hold buffers
-     - 6,187 (6,066 ``HB4xp67``, 12 ``HB1xp67``, 108 ``BUFx2``, 1 ``BUFx3``)
+     - 2,346 ``HB4xp67_ASAP7_75t_L``
    * - cells
-     - 74,755 placed cells, 10,278 um2, 55.7% of the core with the macros
+     - 70,979 placed cells, 9,898.7 um2, 54.1% of the core with the macros
    * - M7 shapes
-     - 360 signal shapes in 93 nets and 16,419 supply shapes, none on the top's tracks, 5,592 shapes in the abstract
+     - 274 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,563 shapes in the abstract
 
-.. list-table:: Static drop and power (signed run of commit 64e3329: sign-off checks ``ir`` and ``power``)
+.. list-table:: Static drop (release run of commit 198a3f1: sign-off check ``ir``)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - the block's worst drop
-     - 1.25% (8.74 mV), at ``g_gram[3].u_gram.u_macro``
-     - 1.15% (8.08 mV), at ``g_gram[4].u_gram.u_macro``
+     - 1.35% (9.46 mV), at the macro clock buffer ``clkbuf_macro_2_0``
+     - 1.26% (8.85 mV), at the same buffer
    * - left to the top, of 2.5% (17.5 mV at 0.7 V)
-     - 1.25 points (8.76 mV)
-     - 1.35 points (9.42 mV)
+     - 1.15 points (8.04 mV)
+     - 1.24 points (8.65 mV)
 
-.. list-table:: Power at TT on the workload, one instance (signed run of commit 64e3329: sign-off check ``power``)
+.. list-table:: Power at TT on the workload, one instance (release run of commit 198a3f1: sign-off check ``power``)
    :header-rows: 1
 
    * - Part
      - Power
    * - total
-     - 79.8 mW (19.55 uJ over the 245.15 us of the workload), 319 mW for four instances
+     - 79.8 mW (19.56 uJ over the 245.15 us of the workload), 319 mW for four instances
    * - macros
      - 53.7 mW, of which 33.2 mW from their typical-only views and 20.5 mW the specification's macro powers
    * - clock network
-     - 6.9 mW
+     - 7.2 mW
    * - sequential cells
      - 9.6 mW
    * - combinational cells
-     - 9.5 mW
+     - 9.2 mW
    * - leakage, within the parts above
      - 1.2 mW
 
 What was checked
 ----------------
 
-The signed run passed every check of the sign-off that applies to the block, 28 in all, among them setup and hold in
-``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5% OCV, slew and capacitance, routing, DRC, LVS,
-the power grid, the static drop and power. The project's own checks passed in the same run: the scan shift through
-every chain, the four-state reset run, the Vt mix, the free M7 tracks, the pins and outline, the ``axi_clk`` insertion
-and the hand-off views. The table says where each check stops.
+The release run passed every check of the sign-off that applies to the block, 28 in all, among them setup and hold
+in ``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5% OCV, slew and capacitance, routing, DRC,
+LVS, the power grid, the static drop and power, and the release bars passed on the same build. The project's own
+checks passed in the same run: the scan shift through every chain, the four-state reset run, the Vt mix, the free M7
+tracks, the pins and outline, the clock-tree slew, the ``axi_clk`` insertion, and the hand-off views, alone and as a
+top reads them. The table says where each check stops.
 
-.. list-table:: Reach of the checks (signed run of commit 64e3329 and the extra DRC draws of the sign-off record of the
-   clean checkout)
+.. list-table:: Reach of the checks (release run of commit 198a3f1, and four more DRC draws on the same layout)
    :header-rows: 1
 
    * - Area
      - Checked
      - Not checked
    * - DRC
-     - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on the
-       same GDS (``--seed`` 2 to 5) passed too, and the five draws covered about 110 distinct windows, an estimate
-       from the window files. The sign-off also reran the router's rule check on the whole block and found no marker.
-     - The other windows against the kit's deck. Markers in the 17 rules that stock blocks also break (18,306 in the
-       signed draw) are not judged.
+     - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on a
+       GDS of the same layout (``--seed`` 2 to 5) passed too, and the five draws covered about 112 distinct windows,
+       an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
+       found no marker.
+     - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,930 in the
+       release run's draw) are not judged.
    * - antenna
      - ``check_antennas`` after detailed routing found nothing.
      - The kit has no antenna rules, so the sign-off's antenna check had nothing to judge, and the abstract carries no
@@ -532,8 +540,8 @@ and the hand-off views. The table says where each check stops.
        and both models, a setup or clock-to-output arc on every pin that needs one, the insertion of both clocks, and
        every FF delay below its SS twin (104 arcs).
      - ``make check-views-top`` reads them as a top does, with the guard files applied, and compares each port's
-       slack with flat timing at SS and FF. In the clock tree balance run no port was optimistic by more than 8 ps
-       (worst +7.3 ps, setup of ``s_axis_ref2_tvalid`` at SS).
+       slack with flat timing at SS and FF. In the release run no port was optimistic by more than 8 ps (worst
+       +7.3 ps, setup of ``s_axis_ref2_tvalid`` at SS).
    * - M7 over the block
      - No block shape lies on the top's tracks.
      - The block's parasitics were extracted without your wires on those tracks, so their coupling to the block's M7

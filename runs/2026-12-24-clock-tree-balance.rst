@@ -4,7 +4,8 @@ Clock tree balance, macro clocks and scan order
 The signed block (clean-checkout sign-off record, commit 64e3329) met every limit, but its clock tree had three
 faults that a production hand-off would not accept. This record holds their diagnosis, the fixes in ``flow/cts.tcl``,
 ``flow/clock_balance.tcl`` and ``flow/scan_order.tcl``, the experiments at the tree stage that chose them, and the full
-flow and sign-off run of the working tree that followed. The clean-checkout run of the new scripts is not yet recorded.
+flow and sign-off run of the working tree that followed. The clean-checkout run of the new scripts is in the release
+1.0 record.
 
 Diagnosis
 ---------
@@ -202,7 +203,8 @@ the release run, which must be made on the build of a clean checkout.
 Not done or open
 ----------------
 
-- ``make signoff`` has not yet been run from a clean checkout with these scripts.
+- ``make signoff`` from a clean checkout of these scripts (commit 198a3f1) followed, and is in the release 1.0
+  record.
 - The gated branches end within about 20 ps of their target, not 5 ps: a ``BUFx4`` adds 20 to 30 ps at SS, so a
   branch is delayed in whole steps and some overshoot.
 - The macro clocks rest on the macros' typical-only views, whose clock pins have no transition limit and whose hold

@@ -14,3 +14,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-24-clock-tree-balance-cts,2026-12-24,1472ac7,2,cts,21.1,0.0,14.7,,,23724.6,54.1,70909,propagated clocks placement estimate SS and FF; hold is FF; 2281 hold buffers; core_clk skew 36.8 ps SS; working tree with the balanced tree and scan order
 2026-12-24-clock-tree-balance-grt,2026-12-24,1472ac7,2,grt,1.6,0.0,8.1,0,,23724.6,54.1,70979,global route estimate SS and FF; hold is FF; 65 hold buffers; working tree
 2026-12-24-clock-tree-balance-full,2026-12-24,1472ac7,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,make signoff of the working tree in an empty build folder (not a clean checkout); every check but record passed and record was renewed; clock-tree slew 70.8 ps SS; IR 1.35%
+2026-12-24-release-1.0,2026-12-24,198a3f1,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,clean checkout make signoff in 1 h 35 min; SIGNOFF PASS 28 with lock; every own check passed; every figure equal to the working-tree run; signoff run --release PASS 29 with nothing open

@@ -7,7 +7,7 @@ CHECKS_DIR ?= build/checks
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
 
 .PHONY: checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
-  check-views-top test-checks
+  check-views-top test-checks layout-figures
 
 checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
   check-views-top
@@ -54,3 +54,13 @@ check-views-top:
 # Each check must fail on a broken copy of its input
 test-checks:
 	@tests/checks/run.sh $(SCAN_ODB) $(CHECKS_DIR)/bad
+
+# Layout figures of the integration notes (a report): slack between the clocks, clock trees and hold buffers at SS
+# and FF, on the final database and the views' parasitics
+layout-figures:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in SS FF; do \
+	  spef=$(B)/views/dpd_$$(echo $$corner | tr A-Z a-z).spef; \
+	  FIGURES_ODB=$(FINAL_ODB) FIGURES_CORNER=$$corner FIGURES_SPEF=$$spef $(OPENROAD) scripts/layout_figures.tcl 2>&1 | \
+	    tee $(CHECKS_DIR)/layout_figures_$$corner.log | sed -un '/^figures: /p' || exit 1; \
+	done
