@@ -168,6 +168,81 @@ $(VIEWS)/dpd.lef: $(B)/sums/views
 	@python3 flow/abstract.py $(B)/$(DESIGN)_shapes.lef $(VIEWS)/dpd.lef M7 | sed -un '/^abstract: /p'
 views: $(VIEWS)/dpd.lef
 
+# Release 1.1: a metal-only ECO on the 1.0 layout that feeds the axi_clk tree from an earlier tap of
+# its delay chain. It reads the 1.0 final database and views and writes its own database, GDS and
+# views in $(E); the 1.0 stages above are not touched.
+E := build/dpd_eco
+define eco_inputs
+$(E)/sums/$(1): $(2) FORCE
+	@mkdir -p $(E)/sums
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
+.PHONY: eco-1.1 signoff-1.1 checks-1.1 test-frozen-1.1
+
+$(eval $(call eco_inputs,measure,$(B)/6_final.odb $(VIEWS)/dpd_ss.spef $(VIEWS)/dpd_ff.spef flow/eco_clock_measure.tcl \
+  $(OPENROAD_COMMON) $(SDC_FILES)))
+$(E)/chain_SS.txt $(E)/chain_FF.txt &: $(E)/sums/measure
+	@for corner in SS FF; do \
+	  echo "flow: eco_measure_$$corner"; \
+	  BUILD_DIR=$(E) ECO_CORNER=$$corner ECO_START=$(B)/6_final.odb \
+	    ECO_SPEF=$(VIEWS)/dpd_$$(echo $$corner | tr A-Z a-z).spef $(OPENROAD) flow/eco_clock_measure.tcl 2>&1 | \
+	    tee $(E)/eco_measure_$$corner.log | sed -un '/^eco: /p' || exit 1; \
+	done
+
+$(eval $(call eco_inputs,tap,$(E)/chain_SS.txt $(E)/chain_FF.txt flow/eco_clock_tap.py))
+$(E)/tap.txt: $(E)/sums/tap
+	@echo "flow: eco_tap"
+	@python3 flow/eco_clock_tap.py $(E)/chain_SS.txt $(E)/chain_FF.txt $@
+
+$(eval $(call eco_inputs,6_final,$(B)/6_final.odb $(B)/6_final.def $(E)/tap.txt flow/eco_clock_route.py \
+  flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
+$(E)/6_final.odb: $(E)/sums/6_final
+	@echo "flow: eco_route"
+	@BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb ECO_TAP=$(E)/tap.txt openroad -python -no_init -exit \
+	  flow/eco_clock_route.py 2>&1 | tee $(E)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
+	@python3 flow/eco_net_diff.py $(B)/6_final.def $(E)/6_final.def $(E)/nets_changed.txt
+
+$(eval $(call eco_inputs,6_final_gds,$(E)/6_final.odb flow/gds.py))
+$(E)/6_final.gds: $(E)/sums/6_final_gds
+	@echo "flow: eco_gds"
+	@klayout -zz -rd design=$(DESIGN) -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(E)/6_final.def \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake(ram7_256x32|regfile_128x64)' \
+	  -rd out_file=$@ -r flow/gds.py 2>&1 | tee $(E)/6_final_gds.log | sed -un '/^gds: /p'
+
+$(eval $(call eco_inputs,views,$(E)/6_final.odb $(E)/6_final.gds flow/views.tcl flow/abstract.py $(OPENROAD_COMMON) \
+  $(SDC_FILES)))
+$(E)/views/dpd.lef: $(E)/sums/views
+	@mkdir -p $(E)/views $(E)/logs
+	@cp $(E)/6_final.gds $(E)/views/dpd.gds
+	@for view in SS:func FF:func SS:shift; do \
+	  corner=$${view%%:*}; mode=$${view##*:}; name=$$([ $$mode = func ] && echo $$corner || echo $$mode); \
+	  echo "flow: eco_views_$$name"; \
+	  BUILD_DIR=$(E) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | \
+	    tee $(E)/logs/views_$$name.log | sed -un '/^[a-z_]*: /p' || exit 1; \
+	done
+	@python3 flow/abstract.py $(E)/$(DESIGN)_shapes.lef $(E)/views/dpd.lef M7 | sed -un '/^abstract: /p'
+
+eco-1.1: $(E)/6_final.gds $(E)/views/dpd.lef
+
+# Sign-off of the ECO layout against the 1.0 database, then every own check on it, and the
+# tolerance of the clock pins to skew, which must be at least 15 ps each way at SS and FF
+signoff-1.1: eco-1.1
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-1.1 || status=1; \
+	exit $$status
+
+checks-1.1:
+	@status=0; \
+	$(MAKE) checks FINAL_ODB=$(E)/6_final.odb VIEWS_DIR=$(E)/views CHECKS_DIR=build/checks_eco || status=1; \
+	scripts/checks/check_clock_tolerance.sh $(E)/6_final.odb $(E)/views build/checks_eco/tolerance || status=1; \
+	exit $$status
+
+# The frozen table must fail on a copy of the ECO database with one cell moved
+test-frozen-1.1: $(E)/6_final.odb
+	@tests/frozen/run.sh $(E) build/frozen_moved
+
 # Clock insertion and skew per clock, one corner a session
 CLOCK_ODB ?= $(B)/5_1_cts.odb
 clock-report: $(CLOCK_ODB)
@@ -184,6 +259,7 @@ signoff: $(B)/6_final.gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and scan stitching, with its checks

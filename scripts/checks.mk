@@ -2,6 +2,7 @@
 
 FINAL_ODB ?= $(B)/6_final.odb
 CHECKS_DIR ?= build/checks
+VIEWS_DIR ?= $(B)/views
 
 # The scan shift runs on the placed database until a final one exists
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
@@ -36,7 +37,7 @@ check-clock-slew:
 check-clock-insertion:
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in SS FF; do \
-	  spef=$(B)/views/dpd_$$(echo $$corner | tr A-Z a-z).spef; \
+	  spef=$(VIEWS_DIR)/dpd_$$(echo $$corner | tr A-Z a-z).spef; \
 	  CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(OPENROAD) scripts/clock_report.tcl 2>&1 | \
 	    tee $(CHECKS_DIR)/clock_insertion_$$corner.log | sed -un '/^clock: /p' || exit 1; \
 	done
@@ -44,12 +45,12 @@ check-clock-insertion:
 # The hand-off views agree on pins, carry every arc, and the FF model is faster than the SS one
 check-views:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/checks/check_views.py $(B)/views dpd signoff/dpd.toml 2>&1 | tee $(CHECKS_DIR)/views.log
+	@python3 scripts/checks/check_views.py $(VIEWS_DIR) dpd signoff/dpd.toml 2>&1 | tee $(CHECKS_DIR)/views.log
 
 # The views as a chip top reads them: port slack through the models against the flat run at SS
 # and FF, and the abstract's pins and free M7 tracks in a top floorplan
 check-views-top:
-	@scripts/checks/check_views_top.sh $(B)/views $(CHECKS_DIR)/views_top
+	@scripts/checks/check_views_top.sh $(VIEWS_DIR) $(CHECKS_DIR)/views_top
 
 # Each check must fail on a broken copy of its input
 test-checks:
@@ -60,7 +61,7 @@ test-checks:
 layout-figures:
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in SS FF; do \
-	  spef=$(B)/views/dpd_$$(echo $$corner | tr A-Z a-z).spef; \
+	  spef=$(VIEWS_DIR)/dpd_$$(echo $$corner | tr A-Z a-z).spef; \
 	  FIGURES_ODB=$(FINAL_ODB) FIGURES_CORNER=$$corner FIGURES_SPEF=$$spef $(OPENROAD) scripts/layout_figures.tcl 2>&1 | \
 	    tee $(CHECKS_DIR)/layout_figures_$$corner.log | sed -un '/^figures: /p' || exit 1; \
 	done

@@ -88,6 +88,10 @@ broken axi_clk_late &&
   expect_failure axi_clk_late "mean insertions differ" \
     env CLOCK_ODB="$work/axi_clk_late.odb" CLOCK_CORNER=SS $openroad scripts/clock_report.tcl
 
+# Skew tolerance of the clock pins: the 1.0 layout, whose FF tolerance for a late axi_clk is under 15 ps
+expect_failure clock_tolerance_1_0 "FAIL FF axi_clk may reach its pin [0-9.]* ps late" \
+  scripts/checks/check_clock_tolerance.sh "$database" "$(dirname "$database")/views" "$work/tolerance"
+
 # Hand-off views: a fast model that carries the slow delays, and an abstract with a pin renamed
 views=$(dirname "$database")/views
 mkdir -p "$work/views_slow_ff" "$work/views_lef_pin"
