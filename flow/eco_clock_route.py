@@ -163,7 +163,7 @@ def main():
             odb.dbWire_destroy(net.getWire())
         net.clearGuides()
     print(f"eco: moved {len(moved)} loads ({', '.join(moved)}) from {last_name} to {feed_name}, "
-          f"skipping {skip} buffers")
+          f"skipping {skip} buffer{'' if skip == 1 else 's'}")
 
     # Hold every other net
     held = []

@@ -91,7 +91,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     for line in lines[2:]:
         print("eco: " + line)
-    print(f"eco: feed the tree from {chain[tap][1]} ({chain[tap][0]}), skipping {skip} buffers; "
+    print(f"eco: feed the tree from {chain[tap][1]} ({chain[tap][0]}), skipping {skip} buffer{'' if skip == 1 else 's'}; "
           f"FF late {figures['FF'][1]:.1f} ps, early {figures['FF'][2]:.1f} ps")
 
 

@@ -16,3 +16,20 @@ dpd,setup_slack_ns,0.041541
 dpd,synth_cells,69019
 dpd,timed_endpoints,35744
 dpd,wire_length_um,374155
+dpd-eco,bench_gram_cycles,71709
+dpd-eco,bench_gram_lanes,2
+dpd-eco,bench_solve_cycles,31423
+dpd-eco,cell_area_um2,9898.68
+dpd-eco,core_area_um2,23724.6
+dpd-eco,die_area_um2,24412.8
+dpd-eco,excepted_endpoints,16
+dpd-eco,exceptions,4
+dpd-eco,gram_lane_cycles,143418
+dpd-eco,hold_slack_ns,0.007527
+dpd-eco,max_delays_ns,1.176
+dpd-eco,period_ns,1.176
+dpd-eco,power_mw,79.7767
+dpd-eco,setup_slack_ns,0.041541
+dpd-eco,synth_cells,69019
+dpd-eco,timed_endpoints,35744
+dpd-eco,wire_length_um,374155

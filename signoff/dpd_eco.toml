@@ -23,16 +23,22 @@ synth = "build/dpd/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
-# The ECO moves the two roots of the axi_clk tree from the last buffer of the delay chain at
-# the axi_clk pin to an earlier one, and routes the two changed nets again. Every cell keeps
-# its master and place, so the base layers, placement, logic, ports, pins and outline hold.
-# The netlist does not: two clock-tree pins change net. clock_tree is kept: its cells, places
-# and sinks are those of 1.0.
+# The ECO moves the root of the axi_clk tree from the last buffer of the delay chain at the
+# axi_clk pin to the buffer before it, and routes the two changed nets again on M1 to M5 and the
+# vias V1 to V4 between them (flow/eco_net_diff.py lists them). Every cell keeps its master and
+# place, so the base layers, placement, logic, ports, pins and outline hold. The netlist does not:
+# one clock pin changes net.
+# `layers` names the layers held unchanged: M6 to M9 and the vias V5 to V9, the supply grid's and
+# the top's layers, which the ECO does not touch.
+# clock_tree is kept with two exceptions, which are the edit itself:
+#   clkbuf_0_axi_clk      the root buffer of the axi_clk tree, now driven by axi_clk_delay_13386
+#   axi_clk_delay_03385   the skipped last buffer of the chain, whose output has no load now
 [frozen]
 start = "build/dpd/6_final.odb"
 keep = ["base_layers", "placement", "logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "release 1.1 is a metal-only ECO: the axi_clk tree is fed one or more buffers earlier along its delay chain"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+except = ["clkbuf_0_axi_clk", "axi_clk_delay_03385"]
+reason = "release 1.1 is a metal-only ECO that feeds the axi_clk tree's root buffer (clkbuf_0_axi_clk) one buffer earlier along its delay chain, so the root changes driver and the chain's last buffer (axi_clk_delay_03385) leaves the tree with its input still connected"
 
 # A metal-only change adds, removes, resizes and moves no cell
 [[goal]]
