@@ -104,6 +104,9 @@ First review
      - The project's insertion-delay check (``make check-clock-insertion``, seen to fail at -341 ps on a copy with
        twenty buffers at the ``axi_clk`` port): ``axi_clk`` within 8.2 ps of the mean ``core_clk`` insertion at SS
        and 5.1 ps at FF on the signed routed block, extracted; setup and hold pass at SS and FF in the full sign-off.
+       Release 1.1 (metal-only ECO, one delay buffer skipped): ``axi_clk`` 11.3 ps ahead of the mean ``core_clk``
+       insertion at SS and 7.0 ps at FF, and ``make checks-1.1`` finds at least 20.3 ps of tolerance to skew between
+       the clock pins each way (release 1.1 record).
    * - DR-13
      - A facing Gram pair has about 292 nets and 265 usable vertical tracks in a 6 um channel.
      - low

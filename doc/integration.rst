@@ -5,19 +5,23 @@ The ``dpd`` block is a flat ASAP7 hard macro that adapts the two-band predistort
 identical instances, one for each path, from one set of hand-off views. The ports, registers and reset behaviour are
 specified in the interface specification, and the design itself in the design plan.
 
-The figures in these notes come from the release run of commit 198a3f1, the run ``2026-12-24-release-1.0`` in the
-table of runs. It ran ``make signoff`` on a clean checkout of that commit with ``build/`` linked to an empty folder,
-ended in SIGNOFF PASS, and ``signoff run --release`` on the same build passed as well (release record). Figures that
-follow from the layout are kept in the tables of the section Layout figures, and each table names its run.
+These notes describe release 1.1, commit e330624: the layout of release 1.0 with a metal-only ECO that centres the
+block's tolerance to skew between its two clock pins (section Release 1.1). The figures come from the release run of
+release 1.1, the run ``2026-12-24-release-1.1`` in the table of runs: ``make signoff`` on a clean checkout with
+``build/`` linked to an empty folder, which rebuilt release 1.0, signed it off, applied the ECO and signed the ECO
+layout off, and then ``signoff run signoff/dpd_eco.toml --release`` on the same build (release 1.1 record). Figures
+that follow from the layout are kept in the tables of the section Layout figures, and each table names its run.
+Release 1.0's own figures stay in the release 1.0 record.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/dpd/views/`` from the final database and the GDS, and builds both first
-when they are out of date, so it works from a clean checkout. It runs ``flow/views.tcl`` in three OpenROAD sessions
-(SS and FF in ``func``, SS in ``shift``) and then ``flow/abstract.py``. The abstract is written from the block's own
-shapes after the routing blockages on the top's M7 tracks are removed, and ``flow/abstract.py`` then collapses every
-layer but M7 into one rectangle over the outline. Every file is named after the block.
+The hand-off views of release 1.1 are those that ``make eco-1.1`` writes into ``build/dpd_eco/views/`` from the ECO
+database and its GDS. ``make views`` writes release 1.0's into ``build/dpd/views/`` in the same way. Both build what
+they need first when it is out of date, so they work from a clean checkout. Each runs ``flow/views.tcl`` in three
+OpenROAD sessions (SS and FF in ``func``, SS in ``shift``) and then ``flow/abstract.py``. The abstract is written from
+the block's own shapes after the routing blockages on the top's M7 tracks are removed, and ``flow/abstract.py`` then
+collapses every layer but M7 into one rectangle over the outline. Every file is named after the block.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -62,7 +66,7 @@ The pin order file ``build/dpd/views/dpd.pins`` is the reference for pin positio
 (``left``, ``right`` or ``bottom``), the offset of the pin's centre along that edge in um from the origin, the pin name,
 its direction and its layer, and its lines are sorted by edge and offset.
 
-.. list-table:: Pins by interface (pin order file of the release run of commit 198a3f1)
+.. list-table:: Pins by interface (pin order file of the release 1.0 run, the same in release 1.1)
    :header-rows: 1
 
    * - Interface
@@ -221,7 +225,7 @@ The supply pins are ten VSS and ten VDD straps on M9, which run north to south o
 only power, and the abstract obstructs both over the outline apart from these pins. Your grid meets the straps from
 above, through V9 from the Pad layer.
 
-.. list-table:: M9 supply pins (abstract of the release run of commit 198a3f1)
+.. list-table:: M9 supply pins (abstract of the release 1.0 run, the same in release 1.1)
    :header-rows: 1
 
    * - Net
@@ -266,7 +270,9 @@ between the pins adds to the skew of every path between the clocks. The table of
 the layout leaves on those paths, and so how much misalignment the block can absorb.
 
 Inside the block, delay buffers at the ``axi_clk`` pin bring its mean insertion at the registers within 30 ps of the
-mean ``core_clk`` insertion at SS and FF (``clock_match_ps`` in the flow settings, ``make check-clock-insertion``).
+mean ``core_clk`` insertion at SS and FF (``clock_match_ps`` in the flow settings, ``make check-clock-insertion``). In
+release 1.1 nine of the ten buffers are in the path, which places ``axi_clk`` slightly ahead of ``core_clk`` and
+gives the block at least 20 ps of tolerance to skew between the pins each way at FF (section Layout figures).
 Balance your trees to the mean insertion of each clock at the block's registers, which the clock insertion table gives
 for each corner, because the port budgets count from that mean. The timing models carry the minimum and maximum clock
 tree path of each clock pin. Their range can be wider than the registers', because it also covers the macros' clock
@@ -326,7 +332,7 @@ To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz 
 opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
 the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
 
-.. list-table:: Scan chains (``make check-scan`` in the release run of commit 198a3f1)
+.. list-table:: Scan chains (``make check-scan`` in the release 1.0 run, the same in release 1.1)
    :header-rows: 1
 
    * - Chains
@@ -354,14 +360,15 @@ every chain. No ATPG was run, so the pattern count and the fault coverage are no
 Layout figures
 --------------
 
-The tables below hold the figures that change with the layout. Every one comes from the release run of commit
-198a3f1, either from the sign-off and the project's checks in that run, or from ``make layout-figures`` run afterwards
-on that run's final database ``build/dpd/6_final.odb`` with its views' SPEF and the ``func`` constraints, one corner a
-session. That target measures the slack between the clocks, the clock trees and the hold buffers, and was added after
-the release commit.
+The tables below hold the figures that change with the layout. Every one comes from the release 1.1 run, either
+from the sign-off of the ECO configuration and the project's checks on the ECO layout in that run, or from ``make
+layout-figures FINAL_ODB=build/dpd_eco/6_final.odb VIEWS_DIR=build/dpd_eco/views`` on that run's build, which reads
+the ECO database with its views' SPEF and the ``func`` constraints, one corner a session. Where release 1.0 differs,
+its figure from the release 1.0 run stands beside.
 
-.. list-table:: Clock insertion in ps (release run of commit 198a3f1: sign-off check ``clocks``, ``make
-   check-clock-insertion`` on extracted parasitics, and the clock tree paths of its timing models, rising edge)
+.. list-table:: Clock insertion in ps (release 1.1 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
+   extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column from the
+   release 1.0 run)
    :header-rows: 1
 
    * - Clock
@@ -370,50 +377,59 @@ the release commit.
      - Registers, min to max
      - Port registers, farthest from the mean
      - Timing model, min to max
+     - Mean at the registers, 1.0
    * - ``core_clk``
      - SS
      - 304.6
      - 280.0 to 323.7
      - 23.1
      - 243.5 to 310.2
+     - 304.6
    * - ``core_clk``
      - TT
      - 224.7
      -
      - 17.7
      -
+     - 224.7
    * - ``core_clk``
      - FF
      - 178.9
      - 163.5 to 198.2
      - 14.2
      - 147.0 to 192.9
+     - 178.9
    * - ``axi_clk``
      - SS
-     - 315.3
-     - 312.5 to 318.0
+     - 293.2
+     - 290.4 to 296.0
      - 2.8
-     - 306.6 to 319.7
+     - 284.6 to 297.7
+     - 315.3
    * - ``axi_clk``
      - TT
-     - 233.5
+     - 217.1
      -
      - 2.6
      -
+     - 233.5
    * - ``axi_clk``
      - FF
-     - 184.8
-     - 182.7 to 187.4
+     - 171.8
+     - 169.7 to 174.4
      - 2.6
-     - 179.8 to 188.2
+     - 166.8 to 175.2
+     - 184.8
 
-The mean ``core_clk`` insertion is 10.7 ps below the ``axi_clk`` one at SS and 5.9 ps below it at FF. The register
-figures are the means of the early and late arrivals with the ``BUFx2_ASAP7_75t_L`` that the constraints put at each
-clock port, while the timing models leave that driver's delay out (section Hand-off views), so the two ranges differ by
-some picoseconds. The models' ``core_clk`` range also covers the macros' clock pins, which the tree clocks about 30 ps
-ahead of the registers for the macros' input hold. Balance to the register means.
+The mean ``axi_clk`` insertion is 11.3 ps below the ``core_clk`` one at SS and 7.0 ps below it at FF; in release 1.0
+it was 10.7 ps and 5.9 ps above. The register figures are the means of the early and late arrivals with the
+``BUFx2_ASAP7_75t_L`` that the constraints put at each clock port, while the timing models leave that driver's delay
+out (section Hand-off views), so the two ranges differ by some picoseconds. The models' ``core_clk`` range also covers
+the macros' clock pins, which the tree clocks about 30 ps ahead of the registers for the macros' input hold. Balance
+to the register means.
 
-.. list-table:: Slack between the clocks in ps (release run of commit 198a3f1: ``make layout-figures``)
+.. list-table:: Slack between the clocks in ps (release 1.1 run: ``make layout-figures`` on the ECO layout; release
+   1.0 run for the 1.0 columns)
    :header-rows: 1
 
    * - Paths
@@ -421,25 +437,48 @@ ahead of the registers for the macros' input hold. Balance to the register means
      - SS hold
      - FF setup
      - FF hold
+     - SS hold, 1.0
+     - FF hold, 1.0
    * - ``core_clk`` to ``axi_clk``
-     - +667.5
+     - +646.5
+     - +53.2
+     - +867.4
+     - +20.3
      - +30.0
-     - +879.7
      - +6.7
    * - ``axi_clk`` to ``core_clk``
-     - +336.8
+     - +359.9
+     - +65.0
+     - +722.7
+     - +27.4
      - +85.9
-     - +709.0
      - +39.7
 
 When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
-difference, so in this layout it may lag by at most 6.7 ps. When it arrives earlier, the hold checks from ``axi_clk``
-to ``core_clk`` lose it, and it may lead by at most 39.7 ps. Both figures already allow for the 8 ps hold uncertainty.
-The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``resp_rdata[18]`` to
-``s_axi_rdata[18]``), so align the two clocks at the pins with ``axi_clk`` early rather than late.
+difference; when it arrives earlier, the hold checks from ``axi_clk`` to ``core_clk`` lose it. Both figures already
+allow for the 8 ps hold uncertainty. So release 1.1 tolerates this skew between the pins:
 
-.. list-table:: Timing, slews and trees (release run of commit 198a3f1: sign-off checks ``slack``, ``electrical``,
-   ``clocks`` and ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures``)
+.. list-table:: Tolerance to skew between the clock pins in ps (release 1.1 run, ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.1``)
+   :header-rows: 1
+
+   * - Corner
+     - ``axi_clk`` late, at most
+     - ``axi_clk`` early, at most
+     - Release 1.0
+   * - SS
+     - 53.2
+     - 65.0
+     - 30.0 late, 85.9 early
+   * - FF
+     - 20.3
+     - 27.4
+     - 6.7 late, 39.7 early
+
+The FF window binds: hold the two pins within 20.3 ps of each other, either way. The setup between the clocks has
+hundreds of picoseconds to spare at every corner.
+
+.. list-table:: Timing, slews and trees (release 1.1 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
+   ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures`` on the ECO layout)
    :header-rows: 1
 
    * - Figure
@@ -447,7 +486,8 @@ The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``
    * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
      - +41.5 ps (``func``, SS)
    * - worst hold slack
-     - +6.7 ps (FF)
+     - +7.5 ps (FF, ``cap_wr_data[32]`` into the data input of the macro ``u_cap_ref2.u_macro``); release 1.0 had
+       +6.7 ps on the path from ``core_clk`` to ``axi_clk`` that the ECO relieved
    * - worst slew of any pin
      - 285.8 ps at SS, against the Liberty limit of 320 ps
    * - worst load of a driver
@@ -460,8 +500,8 @@ The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``
      - 1,031 ``BUFx12_ASAP7_75t_L``, 80 ``BUFx4_ASAP7_75t_L`` delay buffers, 9 ``BUFx16f_ASAP7_75t_L`` macro clock
        buffers and 46 clock gates, at most 10 cells from the pin, for 8,469 registers and 14 macro clock pins
    * - ``axi_clk`` tree
-     - 10 ``BUFx4_ASAP7_75t_L`` delay buffers and 9 ``BUFx12_ASAP7_75t_L``, at most 12 cells from the pin, for 111
-       registers
+     - 10 ``BUFx4_ASAP7_75t_L`` delay buffers, nine of them in the path since release 1.1 and the last left without a
+       load, and 9 ``BUFx12_ASAP7_75t_L``, at most 11 cells from the pin, for 111 registers
    * - hold buffers
      - 2,346 ``HB4xp67_ASAP7_75t_L``
    * - cells
@@ -469,7 +509,7 @@ The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``
    * - M7 shapes
      - 274 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,563 shapes in the abstract
 
-.. list-table:: Static drop (release run of commit 198a3f1: sign-off check ``ir``)
+.. list-table:: Static drop (release 1.1 run: sign-off check ``ir`` of the ECO configuration, equal to release 1.0's)
    :header-rows: 1
 
    * - Figure
@@ -482,7 +522,8 @@ The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``
      - 1.15 points (8.04 mV)
      - 1.24 points (8.65 mV)
 
-.. list-table:: Power at TT on the workload, one instance (release run of commit 198a3f1: sign-off check ``power``)
+.. list-table:: Power at TT on the workload, one instance (release 1.1 run: sign-off check ``power`` of the ECO
+   configuration, equal to release 1.0's to 0.01 mW)
    :header-rows: 1
 
    * - Part
@@ -500,27 +541,64 @@ The FF hold from ``core_clk`` to ``axi_clk`` is the block's worst hold slack (``
    * - leakage, within the parts above
      - 1.2 mW
 
+Release 1.1
+-----------
+
+Release 1.1 changes the metal of release 1.0 and nothing else. The ``axi_clk`` pin reaches its tree through a chain
+of ten ``BUFx4_ASAP7_75t_L`` delay buffers, which the tree stage added so that both clocks reach their registers at
+the same mean time. In release 1.0 that left the block a one-sided window: ``axi_clk`` could reach its pin at most
+6.7 ps after ``core_clk`` at FF, and up to 39.7 ps before it. Release 1.1 feeds the root buffer of the ``axi_clk``
+tree from the ninth buffer of the chain instead of the tenth. The tenth keeps its input connected and drives
+nothing. One buffer is the finest step that a metal-only change has: skipping one moves ``axi_clk`` 14.8 ps earlier at
+FF and 25.5 ps at SS, and skipping two would leave about 10 ps of the early tolerance at FF. The release 1.1 record
+gives the delay of each buffer and the split that each tap would give.
+
+.. list-table:: What release 1.1 changes
+   :header-rows: 1
+
+   * - Changed
+     - Not changed
+   * - Two nets: the ninth buffer's output now also reaches the root buffer ``clkbuf_0_axi_clk``, and the tenth
+       buffer's output has lost its wire and its load. Their wires are on M1 to M5 and the vias V1 to V4.
+     - Every cell, its master and its place, fill and taps included; every other net's wires; M6 to M9 and the vias
+       V5 to V9, the supply grid and the M7 tracks left to the top.
+   * - The ``axi_clk`` insertion (22 ps earlier at SS, 13 ps at FF) and with it the timing models' ``axi_clk`` clock
+       tree paths and clock-to-output arcs of the AXI4-Lite outputs, the SPEF and the routed netlist.
+     - The function and the RTL; the ``ID`` register still reads 0x44504401, so software cannot tell 1.0 from 1.1.
+   * - The tolerance to skew between the clock pins, now at least 20.3 ps each way at FF.
+     - The pins, their order and shapes, the outline, the abstract's obstructions and free M7 tracks, the ``core_clk``
+       tree, the scan chains, the power and the static drop.
+
+A top that was balanced to release 1.0's ``axi_clk`` insertion must take the new means from the clock insertion table.
+Release 1.0 stays buildable: ``make`` rebuilds its database from the same RTL, constraints and scripts, and ``make
+eco-1.1`` applies the ECO to it.
+
 What was checked
 ----------------
 
-The release run passed every check of the sign-off that applies to the block, 28 in all, among them setup and hold
-in ``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5% OCV, slew and capacitance, routing, DRC,
-LVS, the power grid, the static drop and power, and the release bars passed on the same build. The project's own
-checks passed in the same run: the scan shift through every chain, the four-state reset run, the Vt mix, the free M7
-tracks, the pins and outline, the clock-tree slew, the ``axi_clk`` insertion, and the hand-off views, alone and as a
-top reads them. The table says where each check stops.
+The release 1.1 run signed off both layouts. On the ECO layout the sign-off's frozen table held the base layers, the
+placement, the logic, the ports, pins and outline and the clock tree, but for the edited root and the skipped buffer,
+and the layers M6 to M9 and V5 to V9, against the release 1.0 database, and found no cell added, removed, resized or
+moved. The figures below are those of the ECO configuration. It passed every check of the sign-off that applies to the
+block, 30 in all, among them setup and hold in ``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5%
+OCV, slew and capacitance, routing, DRC, LVS, the power grid, the static drop and power, and the release bars passed
+on the same build. The project's own checks passed in the same run: the scan shift through every chain, the four-state
+reset run, the Vt mix, the free M7 tracks, the pins and outline, the clock-tree slew, the ``axi_clk`` insertion, the
+tolerance to skew between the clock pins (at least 15 ps each way at SS and FF), and the hand-off views, alone and as
+a top reads them. The table says where each check stops.
 
-.. list-table:: Reach of the checks (release run of commit 198a3f1, and four more DRC draws on the same layout)
+.. list-table:: Reach of the checks (release 1.1 run, and four more DRC draws on the release 1.0 layout)
    :header-rows: 1
 
    * - Area
      - Checked
      - Not checked
    * - DRC
-     - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on a
-       GDS of the same layout (``--seed`` 2 to 5) passed too, and the five draws covered about 112 distinct windows,
+     - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On the release 1.0
+       layout four more draws (``--seed`` 2 to 5) passed too, and the five draws covered about 112 distinct windows,
        an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
-       found no marker.
+       found no marker, and the ECO stage's router found none on the two rerouted nets. Whether a window of the
+       release 1.1 draw held those nets was not established.
      - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,930 in the
        release run's draw) are not judged.
    * - antenna

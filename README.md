@@ -13,25 +13,29 @@ The routed block without its supply grid (`make picture`).
 
 ## Targets and results
 
-Figures come from the release run recorded in `runs/2026-12-24-release-1.0.rst`: `make signoff` on a clean checkout
-of commit 198a3f1 with `build/` linked to an empty folder (RTL of commit ad521ec, `LANES` = 2), which repeated every
-figure of the earlier working-tree run, then `signoff run --release` on the same build. The table names another run
-where it uses one. The macro views are typical-only, so paths through the macros, power and IR drop are estimates.
+Figures are those of release 1.1, from the release run recorded in `runs/2026-12-24-release-1.1.rst`: `make signoff`
+on a clean checkout with `build/` linked to an empty folder, which rebuilt and signed off release 1.0 (RTL of commit
+ad521ec, `LANES` = 2) and then applied and signed off the 1.1 ECO, then `signoff run signoff/dpd_eco.toml --release`
+on the same build. Where 1.1 moved a figure, the 1.0 figure of `runs/2026-12-24-release-1.0.rst` stands beside it. The
+table names another run where it uses one. The macro views are typical-only, so paths through the macros, power and
+IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +41.5 ps worst setup over func and shift, SS, TT and FF | release run |
-| Hold at SS and FF | >= 0 | +6.7 ps worst (FF) | release run |
+| Hold at SS and FF | >= 0 | +7.5 ps worst (FF); 1.0: +6.7 ps | release run |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 71,709 x 2 = 143,418 | bench `workload` |
 | Solve | < 40,000 cycles | 31,423 | bench `workload` |
 | Cells | about 50,000 | 64,985 logic cells at synthesis, 70,979 placed cells after the tree and repair | first synthesis record, release run |
 | Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2) | check-pins, release run `goals` |
 | Starting utilization | 52% | 51.9%; 54.1% after the tree and repair | check-pins, final stage |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | -10.7 ps at SS, -5.9 ps at FF (extracted) | check-clock-insertion |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 11.3 ps earlier at SS, 7.0 ps at FF (extracted); 1.0: 10.7 and 5.9 ps later | check-clock-insertion |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | `axi_clk` 20.3 ps late or 27.4 ps early at FF, 53.2 or 65.0 ps at SS; 1.0: 6.7 or 39.7 ps at FF | `make checks-1.1` (`scripts/checks/check_clock_tolerance.sh`) |
 | SLVT share | <= 35% | 0.00% | check-vt |
 | Every third M7 track free | no wire on the top's tracks | 0 shapes on 1,024 owned tracks | check-m7 |
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
-| Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows, and four more draws) and lvs pass | release run, drc seeds 2 to 5 |
+| Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows) and lvs pass; 1.0 passed four more draws | release run, drc seeds 2 to 5 of 1.0 |
+| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | 0, 0, 0, 0; 2 nets rerouted on M1 to M5; frozen table passes | release run `frozen`, `goals` |
 | Static IR drop | <= 2.5% per rail | 1.35% worst rail | release run |
 | Slew and capacitance | Liberty limits | no pin over its limit in either mode | release run |
 | Clock-tree slew | <= 80 ps at every tree pin (constraints) | 70.8 ps SS, 64.3 ps TT, 63.3 ps FF, both modes | check-clock-slew |
@@ -43,10 +47,21 @@ where it uses one. The macro views are typical-only, so paths through the macros
 
 ## Release
 
-Release 1.0 is commit 198a3f1. `make signoff` on a clean checkout of that commit, with `build/` linked to an empty
-folder, gave SIGNOFF PASS (28 passed, `lock` among them) and passed every own check; `signoff run signoff/dpd.toml
---release` on the same build gave SIGNOFF PASS (29 passed, `record` compared) with nothing held open. The record is
-`runs/2026-12-24-release-1.0.rst`, and the figures above are those of that run. `signoff/pending` is empty.
+Release 1.1 is commit e330624: the release 1.0 layout with a metal-only ECO that feeds the `axi_clk` tree's root
+buffer one buffer earlier along the delay chain at the `axi_clk` pin, so that the block tolerates at least 20.3 ps of
+skew between its clock pins either way (it tolerated 6.7 ps one way in 1.0). `make signoff` on a clean checkout, with
+`build/` linked to an empty folder, rebuilt 1.0 and gave SIGNOFF PASS on `signoff/dpd.toml` (29 passed), then applied
+the ECO and gave SIGNOFF PASS on `signoff/dpd_eco.toml` (30 passed), whose frozen table holds the ECO layout to the
+1.0 database, and every own check passed on both layouts. The clone was made at commit 25087e9 and moved to e330624
+while its 1.0 stages ran; the two differ in no input of a 1.0 stage. Then `signoff run signoff/dpd_eco.toml --release`
+on the same build gave SIGNOFF PASS with nothing held open. The record, with the ECO's design and what failed on the
+way, is `runs/2026-12-24-release-1.1.rst`. The hand-off views of 1.1 are in `build/dpd_eco/views/` after `make
+eco-1.1`.
+
+Release 1.0 is commit 198a3f1, recorded in `runs/2026-12-24-release-1.0.rst`: `make signoff` on a clean checkout gave
+SIGNOFF PASS (28 passed, `lock` among them) and every own check passed, and `signoff run signoff/dpd.toml --release`
+gave SIGNOFF PASS (29 passed) with nothing held open. `make` still rebuilds it from the same RTL, constraints and
+scripts. `signoff/pending` is empty.
 
 ## Status
 
@@ -56,15 +71,24 @@ from synthesis to GDS with a clock tree whose gated branches and macro clocks ar
 and whose scan chains are ordered by clock leaf (`runs/2026-12-24-clock-tree-balance.rst`); the hand-off views, read
 by a top in `check-views-top`; the integration notes (`doc/integration.rst`); the full sign-off.
 
-Open at 1.0, each written down in the run records:
+Closed at 1.1: the one-sided window for skew between the clock pins, by a metal-only ECO on the 1.0 layout
+(`make eco-1.1`) with its own sign-off configuration and frozen table, its own views and a check of the four
+tolerances (`scripts/checks/check_clock_tolerance.sh` in `make checks-1.1`, at least 15 ps each way at SS and FF). The ECO routes the changed nets alone,
+with every other net held as fixed metal, which the 1.0 ECO stage could not do.
+
+Open at 1.1, each written down in the run records:
 
 - The clock gates' branches end within about 20 ps of their target, because a delay buffer adds 20 to 30 ps at SS.
   The tap register spreads over 87 um instead of the planned 27 um (clock-tree and routing record).
-- `axi_clk` may reach its pin at most 6.7 ps after `core_clk`: the FF hold from `core_clk` to `axi_clk` is the block's
-  worst hold slack (`make layout-figures`, release record). It may lead by up to 39.7 ps.
-- `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. Four more draws on the same
-  layout (`signoff run --only drc --seed 2` to `5`) passed too, about 112 distinct windows in all. The rest of the
-  die is checked only by the router's own rule check in `routing`, which passes.
+- The skew window between the clock pins moves by whole buffers only: 1.1 gives 20.3 ps late and 27.4 ps early at FF,
+  and the next tap would leave about 10 ps early (release 1.1 record). The last buffer of the chain stays on the die,
+  driving nothing.
+- The `ID` register reads 0x44504401 in 1.0 and 1.1 alike: a metal-only change could not move it, so software cannot
+  tell the two apart.
+- `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On 1.0, four more draws on the
+  same layout (`signoff run --only drc --seed 2` to `5`) passed too, about 112 distinct windows in all. Whether a
+  window of the 1.1 run held the two rerouted nets was not established; they and the rest of the die are checked by
+  the router's own rule check in `routing` and in the ECO stage, which pass.
 - The macros have typical views only, so their timing, power and IR drop are estimates, and their clock pins have no
   transition limit of their own: the project's slew check holds them to the constraints' 80 ps.
 - The hand-off Liberty views carry no OCV derates and only max clock-to-output arcs (a limit of OpenSTA's
@@ -72,8 +96,9 @@ Open at 1.0, each written down in the run records:
   with each port's setup and hold guard, which a top applies to its port budgets, and `check-views-top` compares such a
   top with flat timing. Its worst setup difference at SS is +7.3 ps against the 8 ps tolerance, most of it from the
   models' scalar check arcs, built with no slew at the data inputs.
-- The ECO can only mend a slew miss whose driver has an SLVT twin; a capacitance miss, or a net that needs a new buffer,
-  stops the stage, because rerouting changed nets in a new session made the router take every net (sign-off record).
+- The 1.0 flow's own ECO stage (`flow/eco.tcl`) still mends only a slew miss whose driver has an SLVT twin. The 1.1
+  method of routing changed nets alone (`flow/eco_clock_route.py`) serves the clock edit only; no post-route repair
+  uses it yet.
 - No ATPG was run: the scan shift is checked through every chain, capture and fault coverage are not.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
@@ -113,5 +138,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make cts grt route eco final gds views` | the back-end stages and the hand-off views in `build/dpd/views` |
 | `make picture` | the picture of the routed block, `runs/layout_routed.png` |
 | `make checks` / `make test-checks` | the project's own checks, and each of them failing on a broken input |
-| `make layout-figures` | a report of the slack between the clocks, the clock trees and the hold buffers of the final database, for the integration notes |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks, which run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make layout-figures` | a report of the slack between the clocks, the clock trees and the hold buffers of the final database, for the integration notes (`FINAL_ODB=build/dpd_eco/6_final.odb VIEWS_DIR=build/dpd_eco/views` for 1.1) |
+| `make eco-1.1` | release 1.1: measures the `axi_clk` delay chain on the 1.0 layout, chooses the tap, routes the edit and writes the ECO database, GDS and views in `build/dpd_eco/` |
+| `make signoff-1.1` / `make checks-1.1` | `signoff run signoff/dpd_eco.toml` on the ECO layout, then every own check on it and the skew tolerance check `scripts/checks/check_clock_tolerance.sh` |
+| `make test-frozen-1.1` | the ECO configuration's frozen table run on a copy of the ECO database with one cell moved, which must fail |
+| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
