@@ -196,32 +196,40 @@ $(E)/tap.txt: $(E)/sums/tap
 	@python3 flow/eco_clock_tap.py $(E)/chain_SS.txt $(E)/chain_FF.txt $@
 
 $(eval $(call eco_inputs,6_final,$(B)/6_final.odb $(B)/6_final.def $(E)/tap.txt flow/eco_clock_route.py \
-  flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
+  flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
 $(E)/6_final.odb: $(E)/sums/6_final
 	@echo "flow: eco_route"
 	@BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb ECO_TAP=$(E)/tap.txt openroad -python -no_init -exit \
 	  flow/eco_clock_route.py 2>&1 | tee $(E)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
 	@python3 flow/eco_net_diff.py $(B)/6_final.def $(E)/6_final.def $(E)/nets_changed.txt
 
-$(eval $(call eco_inputs,6_final_gds,$(E)/6_final.odb flow/gds.py))
-$(E)/6_final.gds: $(E)/sums/6_final_gds
-	@echo "flow: eco_gds"
-	@klayout -zz -rd design=$(DESIGN) -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(E)/6_final.def \
+# GDS and hand-off views of an ECO layout: folder, then the name in progress lines
+define eco_layout
+$(1)/sums/6_final_gds: $(1)/6_final.odb flow/gds.py FORCE
+	@mkdir -p $(1)/sums
+	@sha256sum $$(filter-out FORCE,$$^) | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) > $$@
+$(1)/6_final.gds: $(1)/sums/6_final_gds
+	@echo "flow: $(2)_gds"
+	@klayout -zz -rd design=$(DESIGN) -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(1)/6_final.def \
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='fake(ram7_256x32|regfile_128x64)' \
-	  -rd out_file=$@ -r flow/gds.py 2>&1 | tee $(E)/6_final_gds.log | sed -un '/^gds: /p'
+	  -rd out_file=$$@ -r flow/gds.py 2>&1 | tee $(1)/6_final_gds.log | sed -un '/^gds: /p'
 
-$(eval $(call eco_inputs,views,$(E)/6_final.odb $(E)/6_final.gds flow/views.tcl flow/abstract.py $(OPENROAD_COMMON) \
-  $(SDC_FILES)))
-$(E)/views/dpd.lef: $(E)/sums/views
-	@mkdir -p $(E)/views $(E)/logs
-	@cp $(E)/6_final.gds $(E)/views/dpd.gds
+$(1)/sums/views: $(1)/6_final.odb $(1)/6_final.gds flow/views.tcl flow/abstract.py $(OPENROAD_COMMON) $(SDC_FILES) FORCE
+	@mkdir -p $(1)/sums
+	@sha256sum $$(filter-out FORCE,$$^) | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) > $$@
+$(1)/views/dpd.lef: $(1)/sums/views
+	@mkdir -p $(1)/views $(1)/logs
+	@cp $(1)/6_final.gds $(1)/views/dpd.gds
 	@for view in SS:func FF:func SS:shift; do \
-	  corner=$${view%%:*}; mode=$${view##*:}; name=$$([ $$mode = func ] && echo $$corner || echo $$mode); \
-	  echo "flow: eco_views_$$name"; \
-	  BUILD_DIR=$(E) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | \
-	    tee $(E)/logs/views_$$name.log | sed -un '/^[a-z_]*: /p' || exit 1; \
+	  corner=$$$${view%%:*}; mode=$$$${view##*:}; name=$$$$([ $$$$mode = func ] && echo $$$$corner || echo $$$$mode); \
+	  echo "flow: $(2)_views_$$$$name"; \
+	  BUILD_DIR=$(1) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode $(OPENROAD) flow/views.tcl 2>&1 | \
+	    tee $(1)/logs/views_$$$$name.log | sed -un '/^[a-z_]*: /p' || exit 1; \
 	done
-	@python3 flow/abstract.py $(E)/$(DESIGN)_shapes.lef $(E)/views/dpd.lef M7 | sed -un '/^abstract: /p'
+	@python3 flow/abstract.py $(1)/$(DESIGN)_shapes.lef $(1)/views/dpd.lef M7 | sed -un '/^abstract: /p'
+endef
+
+$(eval $(call eco_layout,$(E),eco))
 
 eco-1.1: $(E)/6_final.gds $(E)/views/dpd.lef
 
@@ -241,7 +249,80 @@ checks-1.1:
 
 # The frozen table must fail on a copy of the ECO database with one cell moved
 test-frozen-1.1: $(E)/6_final.odb
-	@tests/frozen/run.sh $(E) build/frozen_moved
+	@tests/frozen/run.sh signoff/dpd_eco.toml eco $(E) build/frozen_moved
+
+# Release 1.2: the ID register's version field, changed by a functional ECO on the 1.1 layout
+I := build/dpd_id
+ID_PATCHED := rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
+ID_RTL_FILES := $(patsubst rtl/dpd_regs.sv,$(I)/src/rtl/dpd_regs.sv,$(RTL_FILES))
+
+define id_inputs
+$(I)/sums/$(1): $(2) FORCE
+	@mkdir -p $(I)/sums
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
+.PHONY: eco-1.2 signoff-1.2 checks-1.2 test-frozen-1.2 test-id-1.1
+
+# Apply the patches to copies, never to the checkout, and point a design file at them
+$(eval $(call id_inputs,src,$(ID_PATCHED) design.json $(wildcard eco/1.2/*.patch)))
+$(I)/design.json: $(I)/sums/src
+	@echo "flow: id_sources"
+	@rm -rf $(I)/src
+	@for file in $(ID_PATCHED); do mkdir -p $(I)/src/$$(dirname $$file); cp $$file $(I)/src/$$file; done
+	@for patch in eco/1.2/*.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(I)/src <$$patch || { echo "id: FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f if f == "rtl/dpd_regs.sv" else f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f if f == "tb/dpd_tb.sv" else f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(I)/src $@
+$(addprefix $(I)/src/,$(ID_PATCHED)): $(I)/design.json ;
+
+# Synthesize the patched RTL with the 1.0 script, as the reference for equivalence
+$(eval $(call id_inputs,1_synth,$(ID_RTL_FILES) $(I)/design.json $(B)/lanes flow/synth.tcl flow/platform.tcl))
+$(I)/1_synth.v: $(I)/sums/1_synth
+	@mkdir -p $(I)/logs
+	@echo "flow: id_synth"
+	@BUILD_DIR=$(I) RTL_FILES="$(ID_RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(I)/logs/1_synth.log | \
+	  sed -un '/^synth: /p'
+
+# The ECO on the 1.1 layout: each new version bit ORs the register-0 decode into the bit's read value
+id_value = $$(sed -n "s/.*BLOCK_ID = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1) | tr -d _)
+$(eval $(call id_inputs,6_final,$(E)/6_final.odb $(E)/6_final.def rtl/dpd_regs.sv $(I)/src/rtl/dpd_regs.sv \
+  flow/eco_id.py flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
+$(I)/6_final.odb: $(I)/sums/6_final
+	@echo "flow: id_eco"
+	@ID_OLD=$(call id_value,rtl/dpd_regs.sv) ID_NEW=$(call id_value,$(I)/src/rtl/dpd_regs.sv) \
+	  BUILD_DIR=$(I) ECO_START=$(E)/6_final.odb openroad -python -no_init -exit flow/eco_id.py 2>&1 | \
+	  tee $(I)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
+	@python3 flow/eco_net_diff.py $(E)/6_final.def $(I)/6_final.def $(I)/nets_changed.txt
+
+$(eval $(call eco_layout,$(I),id))
+
+eco-1.2: $(I)/1_synth.v $(I)/6_final.gds $(I)/views/dpd.lef
+
+# Sign-off of the 1.2 layout against the 1.1 database and the patched sources, then every own check on it
+signoff-1.2: eco-1.2
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_id.toml --out build/signoff_id $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-1.2 || status=1; \
+	exit $$status
+
+checks-1.2:
+	@status=0; \
+	$(MAKE) checks FINAL_ODB=$(I)/6_final.odb VIEWS_DIR=$(I)/views CHECKS_DIR=build/checks_id \
+	  XPROP_RTL=$(I)/src/rtl XPROP_BENCH=$(I)/src/scripts/checks/xprop_tb.sv || status=1; \
+	scripts/checks/check_clock_tolerance.sh $(I)/6_final.odb $(I)/views build/checks_id/tolerance || status=1; \
+	exit $$status
+
+# The frozen table must fail on a copy of the 1.2 database with one cell moved
+test-frozen-1.2: $(I)/6_final.odb
+	@tests/frozen/run.sh signoff/dpd_id.toml id $(I) build/frozen_moved_id
+
+# The patched bench must fail on the 1.1 netlist, which still reads the old ID
+test-id-1.1: $(I)/1_synth.v $(E)/6_final.odb
+	@tests/id/run.sh build/gatesim_id_on_1.1
 
 # Clock insertion and skew per clock, one corner a session
 CLOCK_ODB ?= $(B)/5_1_cts.odb
@@ -260,6 +341,7 @@ signoff: $(B)/6_final.gds views
 	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and scan stitching, with its checks

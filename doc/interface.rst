@@ -125,8 +125,8 @@ ignore writes. ``wstrb`` selects the bytes that a write changes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44504401
-     - block identifier and version 1
+     - 0x44504421
+     - 31:8 block identifier (0x445044, "DPD" in ASCII), 7:4 release minor number, 3:0 release major number
    * - 0x004
      - ``LANES``
      - RO
@@ -202,6 +202,30 @@ for ``STALL_CYCLES``), so host readbacks and coefficient back-pressure don't cha
 ``DONE`` is set when the last coefficient has left the port. ``PIVOT_ERROR`` is set with ``ERROR_COLUMN`` when a pivot
 fails, and the adaptation then ends with no coefficient. ``ERROR_COLUMN`` keeps its value until the next pivot error or
 core reset. ``BUSY`` is high from ``START`` until the adaptation ends.
+
+Version field
+~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` tell the release of the layout that you run on. Bits 3:0 hold the major number and bits 7:4 the
+minor number, so release 1.2 reads 0x21 there and a later release 1.3 would read 0x31. The identifier in bits 31:8
+never changes. Releases 1.0 and 1.1 both read 0x01, because release 1.1 changed only the clock wiring of the 1.0
+layout and left the register untouched, so software cannot tell those two apart by this register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - 0x44504401
+   * - 1.1
+     - 0x44504401
+   * - 1.2
+     - 0x44504421
+
+The major number stays in bits 3:0 because 1.0 already read 1 there. With the minor number in bits 7:4, the value of
+1.2 differs from 0x44504401 in a single bit that turns on (bit 5). That bit costs one gate in a layout ECO, whereas a
+major number in bits 7:4 (0x12) would also have to clear bit 0, whose read logic ``ID`` shares with ``LANES``.
 
 Readback window
 ~~~~~~~~~~~~~~~

@@ -1,11 +1,4 @@
-# ECO 1.1, first step: measure the axi_clk delay chain on the extracted 1.0 layout, one corner a session
-#
-# Reads the 1.0 final database with the SPEF of its views at ECO_CORNER, and writes
-# $build_dir/chain_<corner>.txt: for each buffer of the chain at the axi_clk pin, from the pin
-# onwards, its name, its output net and the rising clock arrival at its input and output (late,
-# in ps); then the hold slack between the clocks and both clocks' mean insertion at the
-# registers, measured as the integration notes and check-clock-insertion measure them.
-# flow/eco_clock_tap.py chooses the tap from the files of both corners.
+# Delay chain of axi_clk, one corner a session
 
 source flow/open.tcl
 set corner $::env(ECO_CORNER)

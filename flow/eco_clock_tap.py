@@ -1,23 +1,6 @@
 #!/usr/bin/env python3
-"""ECO 1.1, second step: choose where the axi_clk tree is fed from along the delay chain.
+# Tap of the axi_clk delay chain
 
-Usage: eco_clock_tap.py CHAIN_SS CHAIN_FF OUT [MIN_PS MATCH_PS]
-
-Reads the chain files that flow/eco_clock_measure.tcl wrote at SS and FF on the extracted 1.0
-layout. Feeding the tree k buffers earlier hands the long net to the roots, and with it the
-last stage's delay, to the tap buffer, so the tree's roots see the clock earlier by the delay of
-k ordinary stages: D_k, the arrival at the last buffer's input less that at the tap buffer's
-input. At each corner, to first order:
-
-  late tolerance  (core_clk to axi_clk hold, how late axi_clk may reach its pin)  + D_k
-  early tolerance (axi_clk to core_clk hold, how early it may reach it)           - D_k
-  mean insertion difference core_clk minus axi_clk                                 + D_k
-
-A tap is allowed when all four tolerances are at least MIN_PS (15) and the insertion difference
-is within MATCH_PS (30) at both corners. Of the allowed taps the one whose FF tolerances are
-most even is chosen, the larger smallest tolerance breaking a tie. The table of every tap and
-the choice go to OUT; the script fails if no tap is allowed or an input line is not understood.
-"""
 import sys
 
 
@@ -49,7 +32,7 @@ def read_chain(path):
 
 def main():
     if len(sys.argv) not in (4, 6):
-        sys.exit(__doc__)
+        sys.exit("usage: eco_clock_tap.py CHAIN_SS CHAIN_FF OUT [MIN_PS MATCH_PS]")
     chains = {"SS": read_chain(sys.argv[1]), "FF": read_chain(sys.argv[2])}
     out_path = sys.argv[3]
     min_ps = float(sys.argv[4]) if len(sys.argv) == 6 else 15.0
@@ -62,6 +45,12 @@ def main():
     lines = ["# Taps of the axi_clk delay chain, written by flow/eco_clock_tap.py",
              f"# allowed: every tolerance >= {min_ps:g} ps and |insertion difference| <= {match_ps:g} ps at SS and FF",
              "# skip tap_buffer D_SS D_FF late_SS early_SS late_FF early_FF insertion_SS insertion_FF allowed"]
+    # Judge each tap
+    # Feeding the tree k buffers earlier hands the last stage's delay to the tap buffer, so the
+    # roots see the clock earlier by D_k, the arrival at the last buffer's input less that at the
+    # tap's. To first order the late tolerance and the insertion difference grow by D_k and the
+    # early tolerance shrinks by it. Of the allowed taps the one with the most even FF tolerances
+    # is chosen.
     rows = []
     for skip in range(count):
         tap = count - 1 - skip

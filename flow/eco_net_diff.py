@@ -1,15 +1,6 @@
 #!/usr/bin/env python3
-"""ECO 1.1: compare the wiring of two DEF files net by net.
+# Net-by-net wiring difference of two DEF files
 
-Usage: eco_net_diff.py BEFORE.def AFTER.def REPORT
-
-Each net of the NETS and SPECIALNETS sections is read as its connections and its routing
-(everything from the first '+ ROUTED', '+ FIXED' or '+ COVER' on). The report lists every net
-whose connections or routing differ, the layers in the old and new routing of those nets, and
-the nets in one file only. Components are compared too: a changed, added or removed component
-line is listed. The script fails on a file without a NETS section or on a net that it cannot
-close (no ';').
-"""
 import re
 import sys
 
@@ -61,7 +52,7 @@ def layers(routing):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: eco_net_diff.py BEFORE.def AFTER.def REPORT")
     before, after = read_def(sys.argv[1]), read_def(sys.argv[2])
     lines = [f"# Net-by-net wiring difference, written by flow/eco_net_diff.py",
              f"# before {sys.argv[1]}", f"# after  {sys.argv[2]}"]

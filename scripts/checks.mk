@@ -16,8 +16,11 @@ checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew che
 check-scan:
 	@scripts/checks/check_scan.sh $(SCAN_ODB) $(CHECKS_DIR)/scan
 
+# XPROP_RTL replaces RTL files of the same name, XPROP_BENCH the bench
+XPROP_RTL ?=
+XPROP_BENCH ?= scripts/checks/xprop_tb.sv
 check-xprop:
-	@scripts/checks/check_xprop.sh $(CHECKS_DIR)/xprop
+	@XPROP_BENCH=$(XPROP_BENCH) scripts/checks/check_xprop.sh $(CHECKS_DIR)/xprop $(XPROP_RTL)
 
 check-vt:
 	@mkdir -p $(CHECKS_DIR)

@@ -4,6 +4,7 @@ set -u -o pipefail
 
 work=${1:-build/checks/xprop}
 replacements=${2:-}
+bench=${XPROP_BENCH:-scripts/checks/xprop_tb.sv}
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 lanes=${LANES:-2}
 export TMPDIR=${TMPDIR:-/tmp}
@@ -52,7 +53,7 @@ fi
 
 # Compile and run
 echo "xprop: compiling with Icarus"
-if ! iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb scripts/checks/xprop_tb.sv "$work/rtl.v" \
+if ! iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb "$bench" "$work/rtl.v" \
     scripts/checks/rtl_kit_cells.v scripts/checks/kit_models.v \
     tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv >"$work/compile.log" 2>&1; then
   head -20 "$work/compile.log"

@@ -1,21 +1,16 @@
 #!/usr/bin/env python3
-"""Read the four skew tolerances between the clock pins from the layout-figures logs at SS and FF.
+# Skew tolerances from the layout figures
 
-Usage: clock_tolerance.py FIGURES_SS.log FIGURES_FF.log MIN_PS
-
-The late tolerance (how long after core_clk axi_clk may reach its pin) is the hold slack from
-core_clk to axi_clk, the early one (how long before) the hold slack from axi_clk to core_clk.
-Each must be at least MIN_PS. A missing or unparsed figure fails.
-"""
 import re
 import sys
 
+# The late tolerance is the hold slack from core_clk to axi_clk, the early one that from axi_clk to core_clk
 LINE = re.compile(r"^figures: (SS|FF) (core_clk|axi_clk) to (core_clk|axi_clk) setup ([-+0-9.]+) ps, hold ([-+0-9.]+) ps$")
 
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: clock_tolerance.py FIGURES_SS.log FIGURES_FF.log MIN_PS")
     minimum = float(sys.argv[3])
     failed = 0
     figures = {}

@@ -1,11 +1,15 @@
 #!/bin/bash
-# The release 1.1 frozen table must fail on a copy of the ECO database in which one cell has moved
-# Usage: tests/frozen/run.sh ECO_BUILD WORK
+# Frozen table against a moved cell
 set -u -o pipefail
-eco=$1
-work=$2
+config=$1
+variable=$2
+eco=$3
+work=$4
 rm -rf "$work"
 mkdir -p "$work"
+
+# Move one cell in a copy of the ECO database
+echo "test: moving a cell in a copy of $eco/6_final.odb"
 if ! INPUT=$eco/6_final.odb OUTPUT=$work/6_final.odb openroad -no_init -exit tests/frozen/move_cell.tcl \
     >"$work/move.log" 2>&1; then
   echo "test: could not move a cell"
@@ -13,8 +17,10 @@ if ! INPUT=$eco/6_final.odb OUTPUT=$work/6_final.odb openroad -no_init -exit tes
   exit 1
 fi
 grep '^frozen: ' "$work/move.log"
+
+# Run the frozen check of the configuration on the copy
 ln -sf "$(realpath "$eco/6_final.gds")" "$work/6_final.gds"
-signoff run signoff/dpd_eco.toml --only frozen -D eco="$work" --out "$work/signoff" >"$work/signoff.log" 2>&1
+signoff run "$config" --only frozen -D "$variable=$work" --out "$work/signoff" >"$work/signoff.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$work/signoff.log"
 if [ $status -eq 0 ]; then

@@ -142,4 +142,22 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make eco-1.1` | release 1.1: measures the `axi_clk` delay chain on the 1.0 layout, chooses the tap, routes the edit and writes the ECO database, GDS and views in `build/dpd_eco/` |
 | `make signoff-1.1` / `make checks-1.1` | `signoff run signoff/dpd_eco.toml` on the ECO layout, then every own check on it and the skew tolerance check `scripts/checks/check_clock_tolerance.sh` |
 | `make test-frozen-1.1` | the ECO configuration's frozen table run on a copy of the ECO database with one cell moved, which must fail |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-1.2` | release 1.2: applies the patches of `eco/1.2` to copies in `build/dpd_id/src`, synthesizes the patched RTL with the 1.0 script, edits the 1.1 database and writes the 1.2 database, GDS and views in `build/dpd_id/` |
+| `make signoff-1.2` / `make checks-1.2` | `signoff run signoff/dpd_id.toml` on the 1.2 layout and the patched sources, then every own check on it (the X-propagation run on the patched RTL and bench) and the skew tolerance check |
+| `make test-frozen-1.2` | the 1.2 configuration's frozen table run on a copy of the 1.2 database with one cell moved, which must fail |
+| `make test-id-1.1` | the 1.2 configuration's `gatesim` on the 1.1 netlist, which must fail on the `ID` read |
+| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+
+The ECO stages run these scripts, which can also be called alone:
+
+| Script | Use |
+|---|---|
+| `flow/eco_clock_measure.tcl` | `ECO_CORNER=SS ECO_START=ODB ECO_SPEF=SPEF BUILD_DIR=DIR openroad flow/eco_clock_measure.tcl`: the `axi_clk` delay chain's arrivals, the hold slack between the clocks and the mean insertions, into `DIR/chain_SS.txt` |
+| `flow/eco_clock_tap.py` | `eco_clock_tap.py CHAIN_SS CHAIN_FF OUT [MIN_PS MATCH_PS]`: every tap of the chain with its predicted tolerances and insertion difference, and the chosen one (defaults 15 and 30 ps) |
+| `flow/eco_clock_route.py` | `ECO_START=ODB ECO_TAP=TAP BUILD_DIR=DIR openroad -python flow/eco_clock_route.py`: the 1.1 edit, routed by `flow/eco_route_nets.py` |
+| `flow/eco_id.py` | `ECO_START=ODB ID_OLD=HEX ID_NEW=HEX BUILD_DIR=DIR openroad -python flow/eco_id.py`: the 1.2 edit, one gate for each version bit that turns on, routed by `flow/eco_route_nets.py` |
+| `flow/eco_route_nets.py` | `ECO_INPUT=ODB ECO_NETS=LIST ECO_OUTPUT=ODB openroad -python flow/eco_route_nets.py`: routes the nets named in LIST (one a line) with every other net held as fixed metal, and fails if any other wire, cell or supply shape changed; the ECO scripts call its `route_nets` with their nets and added cells |
+| `flow/eco_net_diff.py` | `eco_net_diff.py BEFORE.def AFTER.def REPORT`: the nets and components whose connections or wiring differ, with the layers they use |
+| `scripts/checks/check_clock_tolerance.sh` | `check_clock_tolerance.sh FINAL_ODB VIEWS_DIR WORK [MIN_PS]`: the four skew tolerances between the clock pins at SS and FF, each at least MIN_PS (15), through `scripts/checks/clock_tolerance.py` |
+| `tests/frozen/run.sh` | `run.sh CONFIG VARIABLE BUILD WORK`: the configuration's frozen check on a copy of `BUILD/6_final.odb` with one cell moved, given as `-D VARIABLE=WORK`, which must fail |
+| `tests/id/run.sh` | `run.sh WORK`: `gatesim` of `signoff/dpd_id.toml` on the 1.1 netlist, which must fail on the `ID` read |
