@@ -61,7 +61,7 @@ def main():
           f"skipping {skip} buffer{'' if skip == 1 else 's'}")
 
     # Route the two changed nets with every other net held
-    route_nets(design, [feed_name, last_name], build_dir)
+    route_nets(design, [feed_name, last_name], build_dir, start)
     if any(iterm.isInputSignal() for iterm in last.getITerms()):
         fail(f"{last_name} still has loads")
     if feed.getWire() is None:

@@ -262,7 +262,7 @@ def main():
           f"({', '.join(added)})")
 
     # Route the changed nets with every other net held
-    nets = route_nets(design, nets, build_dir, new_cells=added)
+    nets = route_nets(design, nets, build_dir, start, new_cells=added)
 
     # Check that only the listed cells differ from the start
     now = cell_places(block)

@@ -232,8 +232,11 @@ def wire_box(block, names):
     return box
 
 
-def route_nets(design, names, build_dir, new_cells=(), rounds=3):
-    """Route the named nets again, every other net held as it is, and return the nets routed."""
+def route_nets(design, names, build_dir, start, new_cells=(), rounds=3):
+    """Route the named nets again, every other net held as it is, and return the nets routed.
+
+    start is the database before the edit, against which a violation near the routed nets that
+    names none of them is judged."""
     block = design.getBlock()
     missing = [name for name in names if block.findNet(name) is None]
     if missing:
@@ -249,10 +252,6 @@ def route_nets(design, names, build_dir, new_cells=(), rounds=3):
     digests = {net.getName(): wire_digest(net) for net in block.getNets() if not net.isSpecial()}
     supplies = supply_digest(block)
 
-    # Keep a copy of the start for the rule check
-    start_copy = f"{build_dir}/eco_start_check.odb"
-    design.writeDb(start_copy)
-
     # Give added cells the access points of placed cells of their kind
     for name in new_cells:
         share_access(block, block.findInst(name))
@@ -260,9 +259,9 @@ def route_nets(design, names, build_dir, new_cells=(), rounds=3):
     # Route, check the area, and take in the held nets that a violation names
     # The router checks its wires against the held nets' metal, but it missed a corner spacing to
     # it, so the area is checked again in a copy with every net regular. A violation that names
-    # none of the routed nets must be in the start too. A second detailed_route in one session
-    # stops (DRT-0053), so the next round runs the whole script again in a new session, with the
-    # nets that join in ECO_ROUTE_EXTRA.
+    # none of the routed nets must be in the start, before the edit, as well. A second
+    # detailed_route in one session stops (DRT-0053), so the next round runs the whole script
+    # again in a new session, with the nets that join in ECO_ROUTE_EXTRA.
     margin = block.getDbUnitsPerMicron()
     route_once(design, names, build_dir)
     box = wire_box(block, names)
@@ -276,7 +275,7 @@ def route_nets(design, names, build_dir, new_cells=(), rounds=3):
         ours = [item for item in violations if set(item[1]) & set(names)]
         others = [item for item in violations if not set(item[1]) & set(names)]
         if others:
-            before = rule_check(start_copy, box, f"{build_dir}/eco_start_drc.rpt")
+            before = rule_check(start, box, f"{build_dir}/eco_start_drc.rpt")
             new = [item for item in others if item not in before]
             if new:
                 fail(f"{len(new)} new violations near the routed nets name none of them, the first {new[0]}")
@@ -291,13 +290,11 @@ def route_nets(design, names, build_dir, new_cells=(), rounds=3):
             if not joining or round_number == rounds:
                 fail(f"{len(ours)} rule violations of the routed nets after {round_number} rounds")
             print(f"eco: round {round_number}: routing {', '.join(joining)} again as well, in a new session")
-            os.remove(start_copy)
             os.environ["ECO_ROUTE_EXTRA"] = " ".join(extra + joining)
             os.environ["ECO_ROUTE_ROUND"] = str(round_number + 1)
             sys.stdout.flush()
             script = os.path.abspath(sys.modules["__main__"].__file__)
             os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", script])
-    os.remove(start_copy)
     if supply_digest(block) != supplies:
         fail("the supply nets' special wires changed")
 
@@ -348,7 +345,7 @@ def main():
     design = Design(tech)
     design.readDb(source)
     run(design, f"set_thread_count {int(os.environ.get('THREADS', '8'))}")
-    route_nets(design, names, build_dir)
+    route_nets(design, names, build_dir, source)
     run(design, f"check_antennas -report_file {build_dir}/eco_antenna.rpt")
     design.writeDb(output)
     print(f"stage: wrote {output}")
