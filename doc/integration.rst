@@ -5,19 +5,21 @@ The ``dpd`` block is a flat ASAP7 hard macro that adapts the two-band predistort
 identical instances, one for each path, from one set of hand-off views. The ports, registers and reset behaviour are
 specified in the interface specification, and the design itself in the design plan.
 
-These notes describe release 1.1, commit e330624: the layout of release 1.0 with a metal-only ECO that centres the
-block's tolerance to skew between its two clock pins (section Release 1.1). The figures come from the release run of
-release 1.1, the run ``2026-12-24-release-1.1`` in the table of runs: ``make signoff`` on a clean checkout with
-``build/`` linked to an empty folder, which rebuilt release 1.0, signed it off, applied the ECO and signed the ECO
-layout off, and then ``signoff run signoff/dpd_eco.toml --release`` on the same build (release 1.1 record). Figures
-that follow from the layout are kept in the tables of the section Layout figures, and each table names its run.
-Release 1.0's own figures stay in the release 1.0 record.
+These notes describe release 1.2, commit 8ca5585: the layout of release 1.1 with a functional ECO that sets the
+version field of the ``ID`` register (section Release 1.2). Release 1.1 was the layout of release 1.0 with a metal-only
+ECO that centres the block's tolerance to skew between its two clock pins (section Release 1.1). The figures come from
+the release run of release 1.2, the run ``2026-12-25-release-1.2`` in the table of runs: ``make signoff`` on a clean
+checkout with ``build/`` linked to an empty folder, which rebuilt and signed off releases 1.0 and 1.1, applied the 1.2
+ECO and signed its layout off, and then ``signoff run signoff/dpd_id.toml --release`` on the same build (release 1.2
+record). Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
+names its run. The figures of releases 1.0 and 1.1 stay in their records.
 
 Hand-off views
 --------------
 
-The hand-off views of release 1.1 are those that ``make eco-1.1`` writes into ``build/dpd_eco/views/`` from the ECO
-database and its GDS. ``make views`` writes release 1.0's into ``build/dpd/views/`` in the same way. Both build what
+The hand-off views of release 1.2 are those that ``make eco-1.2`` writes into ``build/dpd_id/views/`` from the 1.2
+database and its GDS. ``make eco-1.1`` writes release 1.1's into ``build/dpd_eco/views/`` and ``make views`` release
+1.0's into ``build/dpd/views/`` in the same way. Both build what
 they need first when it is out of date, so they work from a clean checkout. Each runs ``flow/views.tcl`` in three
 OpenROAD sessions (SS and FF in ``func``, SS in ``shift``) and then ``flow/abstract.py``. The abstract is written from
 the block's own shapes after the routing blockages on the top's M7 tracks are removed, and ``flow/abstract.py`` then
@@ -66,7 +68,7 @@ The pin order file ``build/dpd/views/dpd.pins`` is the reference for pin positio
 (``left``, ``right`` or ``bottom``), the offset of the pin's centre along that edge in um from the origin, the pin name,
 its direction and its layer, and its lines are sorted by edge and offset.
 
-.. list-table:: Pins by interface (pin order file of the release 1.0 run, the same in release 1.1)
+.. list-table:: Pins by interface (pin order file of the release 1.0 run, the same in releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Interface
@@ -225,7 +227,7 @@ The supply pins are ten VSS and ten VDD straps on M9, which run north to south o
 only power, and the abstract obstructs both over the outline apart from these pins. Your grid meets the straps from
 above, through V9 from the Pad layer.
 
-.. list-table:: M9 supply pins (abstract of the release 1.0 run, the same in release 1.1)
+.. list-table:: M9 supply pins (abstract of the release 1.0 run, the same in releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Net
@@ -332,7 +334,7 @@ To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz 
 opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
 the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
 
-.. list-table:: Scan chains (``make check-scan`` in the release 1.0 run, the same in release 1.1)
+.. list-table:: Scan chains (``make check-scan`` in the release 1.0 run, the same in releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Chains
@@ -360,13 +362,14 @@ every chain. No ATPG was run, so the pattern count and the fault coverage are no
 Layout figures
 --------------
 
-The tables below hold the figures that change with the layout. Every one comes from the release 1.1 run, either
-from the sign-off of the ECO configuration and the project's checks on the ECO layout in that run, or from ``make
-layout-figures FINAL_ODB=build/dpd_eco/6_final.odb VIEWS_DIR=build/dpd_eco/views`` on that run's build, which reads
-the ECO database with its views' SPEF and the ``func`` constraints, one corner a session. Where release 1.0 differs,
-its figure from the release 1.0 run stands beside.
+The tables below hold the figures that change with the layout. Every one comes from the release 1.2 run, either
+from the sign-off of the 1.2 configuration and the project's checks on the 1.2 layout in that run, or from ``make
+layout-figures FINAL_ODB=build/dpd_id/6_final.odb VIEWS_DIR=build/dpd_id/views`` on that run's build, which reads the
+1.2 database with its views' SPEF and the ``func`` constraints, one corner a session. Release 1.2 left every figure of
+release 1.1 in these tables unchanged unless a table says otherwise. Where release 1.0 differs, its figure from the
+release 1.0 run stands beside.
 
-.. list-table:: Clock insertion in ps (release 1.1 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
+.. list-table:: Clock insertion in ps (release 1.2 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
    extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column from the
    release 1.0 run)
    :header-rows: 1
@@ -428,7 +431,7 @@ out (section Hand-off views), so the two ranges differ by some picoseconds. The 
 the macros' clock pins, which the tree clocks about 30 ps ahead of the registers for the macros' input hold. Balance
 to the register means.
 
-.. list-table:: Slack between the clocks in ps (release 1.1 run: ``make layout-figures`` on the ECO layout; release
+.. list-table:: Slack between the clocks in ps (release 1.2 run: ``make layout-figures`` on the 1.2 layout; release
    1.0 run for the 1.0 columns)
    :header-rows: 1
 
@@ -456,9 +459,9 @@ to the register means.
 
 When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
 difference; when it arrives earlier, the hold checks from ``axi_clk`` to ``core_clk`` lose it. Both figures already
-allow for the 8 ps hold uncertainty. So release 1.1 tolerates this skew between the pins:
+allow for the 8 ps hold uncertainty. So releases 1.1 and 1.2 tolerate this skew between the pins:
 
-.. list-table:: Tolerance to skew between the clock pins in ps (release 1.1 run, ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.1``)
+.. list-table:: Tolerance to skew between the clock pins in ps (release 1.2 run, ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.2``)
    :header-rows: 1
 
    * - Corner
@@ -477,8 +480,8 @@ allow for the 8 ps hold uncertainty. So release 1.1 tolerates this skew between 
 The FF window binds: hold the two pins within 20.3 ps of each other, either way. The setup between the clocks has
 hundreds of picoseconds to spare at every corner.
 
-.. list-table:: Timing, slews and trees (release 1.1 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
-   ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures`` on the ECO layout)
+.. list-table:: Timing, slews and trees (release 1.2 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
+   ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures`` on the 1.2 layout)
    :header-rows: 1
 
    * - Figure
@@ -505,11 +508,11 @@ hundreds of picoseconds to spare at every corner.
    * - hold buffers
      - 2,346 ``HB4xp67_ASAP7_75t_L``
    * - cells
-     - 70,979 placed cells, 9,898.7 um2, 54.1% of the core with the macros
+     - 70,980 placed cells, 9,898.8 um2, 54.1% of the core with the macros (release 1.1: 70,979 cells, 9,898.7 um2)
    * - M7 shapes
      - 274 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,563 shapes in the abstract
 
-.. list-table:: Static drop (release 1.1 run: sign-off check ``ir`` of the ECO configuration, equal to release 1.0's)
+.. list-table:: Static drop (release 1.2 run: sign-off check ``ir`` of the 1.2 configuration, equal to release 1.0's)
    :header-rows: 1
 
    * - Figure
@@ -522,7 +525,7 @@ hundreds of picoseconds to spare at every corner.
      - 1.15 points (8.04 mV)
      - 1.24 points (8.65 mV)
 
-.. list-table:: Power at TT on the workload, one instance (release 1.1 run: sign-off check ``power`` of the ECO
+.. list-table:: Power at TT on the workload, one instance (release 1.2 run: sign-off check ``power`` of the 1.2
    configuration, equal to release 1.0's to 0.01 mW)
    :header-rows: 1
 
@@ -540,6 +543,52 @@ hundreds of picoseconds to spare at every corner.
      - 9.2 mW
    * - leakage, within the parts above
      - 1.2 mW
+
+Release 1.2
+-----------
+
+Release 1.2 changes the read value of the ``ID`` register so that software can tell the release from the earlier
+ones. Bits 7:0 of ``ID`` now carry the release's major number in bits 3:0 and its minor number in bits 7:4, as the
+interface specification gives them, so release 1.2 reads 0x44504421. Releases 1.0 and 1.1 read 0x44504401.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - ``ID``
+   * - 1.0
+     - 198a3f1
+     - 0x44504401
+   * - 1.1
+     - e330624
+     - 0x44504401
+   * - 1.2
+     - 8ca5585
+     - 0x44504421
+
+The change is a functional ECO on the 1.1 layout. The register's read logic for bit 5 takes one added
+``OR2x2_ASAP7_75t_L``, which ORs the decode of register number 0 into the bit's register value. It stands on the
+sites of three filler cells next to the gate that it feeds. The RTL of release 1.2 is release 1.0's with the new
+``ID`` value, and the sign-off proved the 1.2 netlist equivalent to it.
+
+.. list-table:: What release 1.2 changes
+   :header-rows: 1
+
+   * - Changed
+     - Not changed
+   * - The ``ID`` value, the RTL constant that gives it, and the routed netlist and SPEF: one added gate
+       (``eco_id_or_5``) and four nets rerouted on M1 to M3 and the vias V1 and V2.
+     - Every other cell, its master and its place, taps included, and every other net's wires; M4 to M9 and the vias
+       V3 to V9, the supply grid and the M7 tracks left to the top.
+   * - The slack into the ``ID`` bit's register, which keeps over 470 ps of setup and 75 ps of hold at every corner.
+     - The clock trees and their insertion, and so the tolerance to skew between the clock pins (20.3 ps late and
+       27.4 ps early at FF); the pins, their order and shapes, the outline and the abstract; the worst setup
+       (+41.5 ps) and hold (+7.5 ps) slack, slews, the scan chains, the power and the static drop.
+
+A top that uses the 1.1 views can take the 1.2 views without other changes. Releases 1.0 and 1.1 stay buildable:
+``make`` rebuilds 1.0, ``make eco-1.1`` applies the 1.1 ECO to it, and ``make eco-1.2`` applies the patches of
+``eco/1.2`` to copies of the sources and the 1.2 ECO to the 1.1 layout.
 
 Release 1.1
 -----------
@@ -564,7 +613,8 @@ gives the delay of each buffer and the split that each tap would give.
        V5 to V9, the supply grid and the M7 tracks left to the top.
    * - The ``axi_clk`` insertion (22 ps earlier at SS, 13 ps at FF) and with it the timing models' ``axi_clk`` clock
        tree paths and clock-to-output arcs of the AXI4-Lite outputs, the SPEF and the routed netlist.
-     - The function and the RTL; the ``ID`` register still reads 0x44504401, so software cannot tell 1.0 from 1.1.
+     - The function and the RTL; the ``ID`` register still reads 0x44504401, so software cannot tell 1.0 from 1.1
+       (release 1.2 changes that).
    * - The tolerance to skew between the clock pins, now at least 20.3 ps each way at FF.
      - The pins, their order and shapes, the outline, the abstract's obstructions and free M7 tracks, the ``core_clk``
        tree, the scan chains, the power and the static drop.
@@ -576,18 +626,19 @@ eco-1.1`` applies the ECO to it.
 What was checked
 ----------------
 
-The release 1.1 run signed off both layouts. On the ECO layout the sign-off's frozen table held the base layers, the
-placement, the logic, the ports, pins and outline and the clock tree, but for the edited root and the skipped buffer,
-and the layers M6 to M9 and V5 to V9, against the release 1.0 database, and found no cell added, removed, resized or
-moved. The figures below are those of the ECO configuration. It passed every check of the sign-off that applies to the
-block, 30 in all, among them setup and hold in ``func`` and ``shift`` at SS, TT and FF on extracted parasitics with 5%
-OCV, slew and capacitance, routing, DRC, LVS, the power grid, the static drop and power, and the release bars passed
-on the same build. The project's own checks passed in the same run: the scan shift through every chain, the four-state
-reset run, the Vt mix, the free M7 tracks, the pins and outline, the clock-tree slew, the ``axi_clk`` insertion, the
-tolerance to skew between the clock pins (at least 15 ps each way at SS and FF), and the hand-off views, alone and as
-a top reads them. The table says where each check stops.
+The release 1.2 run signed off all three layouts. On the 1.2 layout the sign-off's frozen table held the placement,
+the clock tree, the ports, pins, pin order and outline, and the layers M4 to M9 and V3 to V9, against the release 1.1
+database, and found one cell added and none removed, resized or moved (fill cells are not counted). Its equivalence
+check proved the 1.2 netlist against the 1.2 RTL synthesized with the 1.0 script, and its bench and gate-level runs
+read 0x44504421 at ``ID``. The figures below are those of the 1.2 configuration. It passed every check of the
+sign-off that applies to the block, 30 in all, among them setup and hold in ``func`` and ``shift`` at SS, TT and FF on
+extracted parasitics with 5% OCV, slew and capacitance, routing, DRC, LVS, the power grid, the static drop and power,
+and the release bars passed on the same build. The project's own checks passed in the same run: the scan shift
+through every chain, the four-state reset run (on the 1.2 RTL), the Vt mix, the free M7 tracks, the pins and outline,
+the clock-tree slew, the ``axi_clk`` insertion, the tolerance to skew between the clock pins (at least 15 ps each way
+at SS and FF), and the hand-off views, alone and as a top reads them. The table says where each check stops.
 
-.. list-table:: Reach of the checks (release 1.1 run, and four more DRC draws on the release 1.0 layout)
+.. list-table:: Reach of the checks (release 1.2 run, and four more DRC draws on the release 1.0 layout)
    :header-rows: 1
 
    * - Area
@@ -597,8 +648,9 @@ a top reads them. The table says where each check stops.
      - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On the release 1.0
        layout four more draws (``--seed`` 2 to 5) passed too, and the five draws covered about 112 distinct windows,
        an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
-       found no marker, and the ECO stage's router found none on the two rerouted nets. Whether a window of the
-       release 1.1 draw held those nets was not established.
+       found no marker. On the 1.2 layout one window of the draw (x 127.2 to 138.2 um, y 18.5 to 29.3 um) holds the
+       added gate and most of the rerouted wiring, and the 1.2 ECO stage reran the router's rule check around the
+       rerouted nets. Whether a window held the two nets rerouted in 1.1 was not established.
      - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,930 in the
        release run's draw) are not judged.
    * - antenna

@@ -16,3 +16,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-24-clock-tree-balance-full,2026-12-24,1472ac7,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,make signoff of the working tree in an empty build folder (not a clean checkout); every check but record passed and record was renewed; clock-tree slew 70.8 ps SS; IR 1.35%
 2026-12-24-release-1.0,2026-12-24,198a3f1,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,clean checkout make signoff in 1 h 35 min; SIGNOFF PASS 28 with lock; every own check passed; every figure equal to the working-tree run; signoff run --release PASS 29 with nothing open
 2026-12-24-release-1.1,2026-12-24,e330624,2,signoff,41.5,0.0,7.5,0,0,23724.6,54.1,70979,metal-only clock ECO on the 1.0 layout; clean checkout make signoff in 2 h 12 min: 1.0 SIGNOFF PASS 29 and ECO SIGNOFF PASS 30 with frozen; 2 nets rerouted; skew tolerance 20.3 ps late and 27.4 ps early at FF; every own check passed on both layouts
+2026-12-25-release-1.2,2026-12-25,8ca5585,2,signoff,41.5,0.0,7.5,0,0,23724.6,54.1,70980,functional ECO on the 1.1 layout: ID reads 0x44504421; 1 OR2 gate on 3 filler sites; 4 nets rerouted on M1 to M3; clean checkout make signoff: 1.0 PASS 29; 1.1 PASS 30 (same DEF); 1.2 PASS 30 with equiv and frozen; every own check passed on all three layouts; --release PASS 30

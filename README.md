@@ -13,12 +13,13 @@ The routed block without its supply grid (`make picture`).
 
 ## Targets and results
 
-Figures are those of release 1.1, from the release run recorded in `runs/2026-12-24-release-1.1.rst`: `make signoff`
+Figures are those of release 1.2, from the release run recorded in `runs/2026-12-25-release-1.2.rst`: `make signoff`
 on a clean checkout with `build/` linked to an empty folder, which rebuilt and signed off release 1.0 (RTL of commit
-ad521ec, `LANES` = 2) and then applied and signed off the 1.1 ECO, then `signoff run signoff/dpd_eco.toml --release`
-on the same build. Where 1.1 moved a figure, the 1.0 figure of `runs/2026-12-24-release-1.0.rst` stands beside it. The
-table names another run where it uses one. The macro views are typical-only, so paths through the macros, power and
-IR drop are estimates.
+ad521ec, `LANES` = 2), applied and signed off the 1.1 ECO, then applied and signed off the 1.2 ECO, then `signoff run
+signoff/dpd_id.toml --release` on the same build. Where 1.2 moved a figure, the 1.1 figure of
+`runs/2026-12-24-release-1.1.rst` stands beside it, and where 1.1 moved one, the 1.0 figure of
+`runs/2026-12-24-release-1.0.rst`. The table names another run where it uses one. The macro views are typical-only, so
+paths through the macros, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,16 +27,18 @@ IR drop are estimates.
 | Hold at SS and FF | >= 0 | +7.5 ps worst (FF); 1.0: +6.7 ps | release run |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 71,709 x 2 = 143,418 | bench `workload` |
 | Solve | < 40,000 cycles | 31,423 | bench `workload` |
-| Cells | about 50,000 | 64,985 logic cells at synthesis, 70,979 placed cells after the tree and repair | first synthesis record, release run |
+| Cells | about 50,000 | 64,985 logic cells at synthesis, 70,980 placed cells after the tree, repair and the 1.2 ECO; 1.1: 70,979 | first synthesis record, release run |
 | Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2) | check-pins, release run `goals` |
 | Starting utilization | 52% | 51.9%; 54.1% after the tree and repair | check-pins, final stage |
 | `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 11.3 ps earlier at SS, 7.0 ps at FF (extracted); 1.0: 10.7 and 5.9 ps later | check-clock-insertion |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | `axi_clk` 20.3 ps late or 27.4 ps early at FF, 53.2 or 65.0 ps at SS; 1.0: 6.7 or 39.7 ps at FF | `make checks-1.1` (`scripts/checks/check_clock_tolerance.sh`) |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | `axi_clk` 20.3 ps late or 27.4 ps early at FF, 53.2 or 65.0 ps at SS; 1.0: 6.7 or 39.7 ps at FF | `make checks-1.2` (`scripts/checks/check_clock_tolerance.sh`) |
 | SLVT share | <= 35% | 0.00% | check-vt |
 | Every third M7 track free | no wire on the top's tracks | 0 shapes on 1,024 owned tracks | check-m7 |
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
-| Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows) and lvs pass; 1.0 passed four more draws | release run, drc seeds 2 to 5 of 1.0 |
-| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | 0, 0, 0, 0; 2 nets rerouted on M1 to M5; frozen table passes | release run `frozen`, `goals` |
+| Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows, one of them over the 1.2 edit) and lvs pass; 1.0 passed four more draws | release run, drc seeds 2 to 5 of 1.0 |
+| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | 0, 0, 0, 0; 2 nets rerouted on M1 to M5; frozen table passes | release 1.1 run `frozen`, `goals` |
+| `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 on the 1.2 netlist; the same bench reads 0x44504401 on the 1.1 netlist and fails | release run `bench`, `gatesim`; `make test-id-1.1` |
+| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 cell added, 0 removed (3 fillers displaced), 0 resized, 0 moved; 4 nets rerouted on M1 to M3; `equiv` and frozen table pass | release run `equiv`, `frozen`, `goals` |
 | Static IR drop | <= 2.5% per rail | 1.35% worst rail | release run |
 | Slew and capacitance | Liberty limits | no pin over its limit in either mode | release run |
 | Clock-tree slew | <= 80 ps at every tree pin (constraints) | 70.8 ps SS, 64.3 ps TT, 63.3 ps FF, both modes | check-clock-slew |
@@ -46,6 +49,19 @@ IR drop are estimates.
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | mutation record |
 
 ## Release
+
+Release 1.2 is commit 8ca5585: the release 1.1 layout with a functional ECO that sets the version field of the `ID`
+register, which now reads 0x44504421 (the interface specification gives the encoding). One `OR2x2_ASAP7_75t_L` gate,
+placed on three filler sites, ORs the register-0 decode into bit 5's read value, and four nets are rerouted on M1 to
+M3. `make signoff` on a clean checkout, with `build/` linked to an empty folder, gave SIGNOFF PASS on
+`signoff/dpd.toml` (29 passed), on `signoff/dpd_eco.toml` (30 passed, its layout byte for byte release 1.1's) and on
+`signoff/dpd_id.toml` (30 passed). The last one's design is the patched RTL and bench, its `equiv` proves the 1.2
+netlist against the patched RTL's synthesis, and its frozen table holds the 1.2 layout to the 1.1 database. Every own
+check passed on all three layouts. The clone had built 1.0 at commit e63abf5, and a first `make signoff` at 6ab64e9
+was stopped in the 1.1 ECO when the ECO routing step changed; no 1.0 stage input differs between the three commits.
+Then `signoff run signoff/dpd_id.toml --release` on the same build gave SIGNOFF PASS with nothing held open. The
+record, with the edit, the equivalence and the failing trials, is `runs/2026-12-25-release-1.2.rst`. The hand-off
+views of 1.2 are in `build/dpd_id/views/` after `make eco-1.2`.
 
 Release 1.1 is commit e330624: the release 1.0 layout with a metal-only ECO that feeds the `axi_clk` tree's root
 buffer one buffer earlier along the delay chain at the `axi_clk` pin, so that the block tolerates at least 20.3 ps of
@@ -71,20 +87,35 @@ from synthesis to GDS with a clock tree whose gated branches and macro clocks ar
 and whose scan chains are ordered by clock leaf (`runs/2026-12-24-clock-tree-balance.rst`); the hand-off views, read
 by a top in `check-views-top`; the integration notes (`doc/integration.rst`); the full sign-off.
 
+Closed at 1.2: the `ID` register tells the release, by a functional ECO on the 1.1 layout (`make eco-1.2`) whose RTL
+and bench changes are patches in `eco/1.2` applied to copies under `build/`, with its own sign-off configuration
+(`signoff/dpd_id.toml`: patched design, equivalence against the patched RTL, frozen table against the 1.1 database)
+and views. The held-nets routing of 1.1 is one step, `flow/eco_route_nets.py`, which both ECOs call with their nets;
+the rebuilt 1.1 layout is byte for byte the release 1.1 one (DEF).
+
 Closed at 1.1: the one-sided window for skew between the clock pins, by a metal-only ECO on the 1.0 layout
 (`make eco-1.1`) with its own sign-off configuration and frozen table, its own views and a check of the four
 tolerances (`scripts/checks/check_clock_tolerance.sh` in `make checks-1.1`, at least 15 ps each way at SS and FF). The ECO routes the changed nets alone,
 with every other net held as fixed metal, which the 1.0 ECO stage could not do.
 
-Open at 1.1, each written down in the run records:
+Open at 1.2, each written down in the run records:
 
 - The clock gates' branches end within about 20 ps of their target, because a delay buffer adds 20 to 30 ps at SS.
   The tap register spreads over 87 um instead of the planned 27 um (clock-tree and routing record).
 - The skew window between the clock pins moves by whole buffers only: 1.1 gives 20.3 ps late and 27.4 ps early at FF,
   and the next tap would leave about 10 ps early (release 1.1 record). The last buffer of the chain stays on the die,
   driving nothing.
-- The `ID` register reads 0x44504401 in 1.0 and 1.1 alike: a metal-only change could not move it, so software cannot
-  tell the two apart.
+- The `ID` register reads 0x44504401 in 1.0 and 1.1 alike, so software cannot tell those two apart; 1.2 reads
+  0x44504421.
+- With the other nets held as special metal, the router missed a corner spacing between a rerouted net and held metal.
+  The ECO step therefore reruns the router's rule check around the rerouted nets in a copy, and routes a held net that
+  a violation names again, in a new session because a second detailed route in one session stops (DRT-0053). In 1.2
+  one neighbour was rerouted so (release 1.2 record).
+- An added cell takes its pin access from a placed cell of the same master, orientation and M1 track offset, because
+  `pin_access` on the whole routed block left untouched pins without access points (DRT-1231).
+- `flow/eco_id.py` handles version bits that turn on only; a bit that turns off would need another edit. The unit
+  bench of the control unit still expects 0x44504401, because it tests the frozen 1.0 RTL; the 1.2 RTL is run by the
+  sign-off's bench, gate-level runs and mutants, and by the X-propagation check.
 - `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On 1.0, four more draws on the
   same layout (`signoff run --only drc --seed 2` to `5`) passed too, about 112 distinct windows in all. Whether a
   window of the 1.1 run held the two rerouted nets was not established; they and the rest of the die are checked by
@@ -96,9 +127,8 @@ Open at 1.1, each written down in the run records:
   with each port's setup and hold guard, which a top applies to its port budgets, and `check-views-top` compares such a
   top with flat timing. Its worst setup difference at SS is +7.3 ps against the 8 ps tolerance, most of it from the
   models' scalar check arcs, built with no slew at the data inputs.
-- The 1.0 flow's own ECO stage (`flow/eco.tcl`) still mends only a slew miss whose driver has an SLVT twin. The 1.1
-  method of routing changed nets alone (`flow/eco_clock_route.py`) serves the clock edit only; no post-route repair
-  uses it yet.
+- The 1.0 flow's own ECO stage (`flow/eco.tcl`) still mends only a slew miss whose driver has an SLVT twin. The
+  routing of changed nets alone (`flow/eco_route_nets.py`) serves the two ECOs; no post-route repair uses it yet.
 - No ATPG was run: the scan shift is checked through every chain, capture and fault coverage are not.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
