@@ -9,13 +9,14 @@ SHELL := /bin/bash
 
 B := $(BUILD_DIR)
 LOGS := $(B)/logs
-OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl
+OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(sort $(wildcard $(addsuffix /*.tcl,$(GRADE_DIR))))
 
 .PHONY: ci model-test cases unit signoff-function synth floorplan pdn place cts grt route eco final gds views signoff \
   congestion picture clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
 
-# Continuous integration: model, unit benches, function sign-off, the flow to global placement and its checks
-ci: model-test unit signoff-function ci-flow
+# Continuous integration: model, unit benches, function sign-off, the flow to global placement and its checks,
+# and the same for the 1,000 MHz grade
+ci: model-test unit signoff-function ci-flow ci-grade
 
 # C model tests, and each test seen failing on a corrupted input
 model-test:
@@ -70,7 +71,8 @@ $(B)/lanes: FORCE
 	@mkdir -p $(B)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(eval $(call inputs,1_synth,$(RTL_FILES) $(B)/lanes design.json flow/synth.tcl flow/platform.tcl))
+$(eval $(call inputs,1_synth,$(RTL_FILES) $(B)/lanes design.json flow/synth.tcl flow/platform.tcl \
+  $(addsuffix /platform.tcl,$(GRADE_DIR))))
 $(B)/1_synth.v: $(B)/sums/1_synth
 	@mkdir -p $(LOGS)
 	@echo "flow: 1_synth"
@@ -80,7 +82,7 @@ $(eval $(call inputs,2_1_scan,$(B)/1_synth.v flow/scan.tcl $(OPENROAD_COMMON) $(
 $(B)/2_1_scan.odb: $(B)/sums/2_1_scan
 	$(call openroad_stage,flow/scan.tcl,2_1_scan,SCAN_STEP=swap)
 
-$(eval $(call inputs,2_2_floorplan,$(B)/2_1_scan.odb flow/floorplan.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,2_2_floorplan,$(B)/2_1_scan.odb $(FLOORPLAN_FROM) flow/floorplan.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 $(B)/2_2_floorplan.odb: $(B)/sums/2_2_floorplan
 	$(call openroad_stage,flow/floorplan.tcl,2_2_floorplan)
 
@@ -88,7 +90,7 @@ $(eval $(call inputs,2_3_macros,$(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROA
 $(B)/2_3_macros.odb: $(B)/sums/2_3_macros
 	$(call openroad_stage,flow/macros.tcl,2_3_macros)
 
-$(eval $(call inputs,2_4_pins,$(B)/2_3_macros.odb flow/pins.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,2_4_pins,$(B)/2_3_macros.odb $(FLOORPLAN_FROM) flow/pins.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 $(B)/2_4_pins.odb: $(B)/sums/2_4_pins
 	$(call openroad_stage,flow/pins.tcl,2_4_pins)
 
@@ -265,18 +267,10 @@ endef
 .PHONY: eco-1.2 signoff-1.2 checks-1.2 test-frozen-1.2 test-id-1.1
 
 # Apply the patches to copies, never to the checkout, and point a design file at them
-$(eval $(call id_inputs,src,$(ID_PATCHED) design.json $(wildcard eco/1.2/*.patch)))
+$(eval $(call id_inputs,src,$(ID_PATCHED) design.json $(wildcard eco/1.2/*.patch) scripts/patched_design.py))
 $(I)/design.json: $(I)/sums/src
 	@echo "flow: id_sources"
-	@rm -rf $(I)/src
-	@for file in $(ID_PATCHED); do mkdir -p $(I)/src/$$(dirname $$file); cp $$file $(I)/src/$$file; done
-	@for patch in eco/1.2/*.patch; do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(I)/src <$$patch || { echo "id: FAIL $$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f if f == "rtl/dpd_regs.sv" else f for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[1] + "/" + f if f == "tb/dpd_tb.sv" else f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(I)/src $@
+	@python3 scripts/patched_design.py $(I) eco/1.2 $@ | sed -un '/^design: /p'
 $(addprefix $(I)/src/,$(ID_PATCHED)): $(I)/design.json ;
 
 # Synthesize the patched RTL with the 1.0 script, as the reference for equivalence
@@ -324,6 +318,67 @@ test-frozen-1.2: $(I)/6_final.odb
 test-id-1.1: $(I)/1_synth.v $(E)/6_final.odb
 	@tests/id/run.sh build/gatesim_id_on_1.1
 
+# Release 2.0: the 1,000 MHz grade. It carries release 1.2's function with its own ID version
+# field (patches/2.0), implemented again from synthesis at the grade's periods, in the die and with
+# the pins of release 1.0. Its stages are the 850 MHz ones, run by a second make in $(G) with the
+# grade's constraints (constraints/1000, which alone give its periods) and its settings and hooks
+# (flow/1000). The 850 MHz stages read none of these files.
+G := build/dpd_1000
+G_SDC_DIR := constraints/1000
+G_SDC_FILES := $(G_SDC_DIR)/func.sdc $(G_SDC_DIR)/shift.sdc $(G_SDC_DIR)/common.sdc constraints/common.sdc
+G_PATCHED := rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
+G_RTL_FILES := $(patsubst rtl/dpd_regs.sv,$(G)/src/rtl/dpd_regs.sv,$(RTL_FILES))
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G) GRADE_DIR=flow/1000 SDC_DIR=$(G_SDC_DIR) \
+  SDC_FILES="$(G_SDC_FILES)" RTL_FILES="$(G_RTL_FILES)" FLOORPLAN_FROM=$(B)/2_4_pins.odb \
+  SIGNOFF_CONFIG=signoff/dpd_1000.toml
+
+define grade_inputs
+$(G)/sums/$(1): $(2) FORCE
+	@mkdir -p $(G)/sums
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
+# Patched copies of the sources, and a design file that names them and the grade's periods
+$(eval $(call grade_inputs,src,$(G_PATCHED) design.json $(wildcard patches/2.0/*.patch) $(G_SDC_DIR)/func.sdc \
+  scripts/patched_design.py))
+$(G)/design.json: $(G)/sums/src
+	@echo "flow: grade_sources"
+	@python3 scripts/patched_design.py $(G) patches/2.0 $@ $(G_SDC_DIR)/func.sdc | sed -un '/^design: /p'
+$(addprefix $(G)/src/,$(G_PATCHED)): $(G)/design.json ;
+
+# The grade's stages, each as grade-STAGE; every stage from the floorplan on reads release 1.0's pins
+GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade signoff-2.0 checks-2.0 ci-grade test-id-1.2
+grade-synth: $(G)/design.json
+	@$(GRADE_MAKE) synth
+$(foreach stage,$(filter-out synth,$(GRADE_STAGES)),$(eval grade-$(stage): $(G)/design.json $(B)/2_4_pins.odb ; \
+  @$$(GRADE_MAKE) $(stage)))
+grade: grade-gds grade-views
+
+# Sign-off of the grade, with release 1.0's die and pins frozen, then every own check on its layout
+signoff-2.0: grade
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_1000.toml --out build/signoff_1000 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-2.0 || status=1; \
+	exit $$status
+
+checks-2.0:
+	@status=0; \
+	$(GRADE_MAKE) checks CHECKS_DIR=build/checks_1000 XPROP_RTL=$(G)/src/rtl \
+	  XPROP_BENCH=$(G)/src/scripts/checks/xprop_tb.sv || status=1; \
+	scripts/checks/check_clock_tolerance.sh $(G)/6_final.odb $(G)/views build/checks_1000/tolerance || status=1; \
+	exit $$status
+
+# CI: the grade's lock, and its flow through global placement and scan stitching with its checks
+ci-grade: $(G)/design.json $(B)/2_4_pins.odb
+	$(SIGNOFF) run signoff/dpd_1000.toml --only lock --out build/signoff_lock_1000
+	@$(GRADE_MAKE) check-floorplan signoff-early CHECK_ODB=$(G)/4_2_scan.odb EARLY_ODB=$(G)/4_2_scan.odb \
+	  EARLY_OUT=build/signoff_early_1000
+
+# The grade's bench must fail on the 1.2 netlist, which reads the 1.2 ID
+test-id-1.2: $(G)/design.json $(I)/6_final.odb
+	@tests/id/run.sh build/gatesim_2.0_on_1.2 signoff/dpd_1000.toml grade=build/dpd_id
+
 # Clock insertion and skew per clock, one corner a session
 CLOCK_ODB ?= $(B)/5_1_cts.odb
 clock-report: $(CLOCK_ODB)
@@ -363,8 +418,9 @@ test-check-floorplan: $(CHECK_ODB)
 
 # Constraints and taps before routing
 EARLY_ODB ?= $(B)/4_3_place.odb
+EARLY_OUT ?= build/signoff_early
 signoff-early: $(EARLY_ODB)
-	$(SIGNOFF) run signoff/dpd.toml --early $(EARLY_ODB) --out build/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_ODB) --out $(EARLY_OUT)
 
 clean-flow:
 	rm -rf $(B)

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 850 MHz
+     - core clock, 850 MHz; 1,000 MHz in the 1,000 MHz grade (release 2.0)
    * - ``axi_clk``
      - in
      - 1
@@ -81,6 +81,37 @@ Ports
 
 In ``tdata``, bits 15:0 are I and bits 31:16 are Q, each two's complement with 15 fractional bits.
 
+Grades
+~~~~~~
+
+The block comes in two grades with the same ports, pins and function. They differ in their clocks and in the ``ID``
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Releases
+     - ``core_clk``
+     - ``axi_clk``
+     - Scan clock
+     - ``ID``
+   * - 850 MHz
+     - 1.0, 1.1, 1.2
+     - 1,176 ps
+     - 2,352 ps
+     - 5,000 ps
+     - 0x44504401, 0x44504401, 0x44504421
+   * - 1,000 MHz
+     - 2.0
+     - 1,000 ps
+     - 2,000 ps
+     - 5,000 ps
+     - 0x44504402
+
+The port delays are the same in picoseconds in both grades, so the 1,000 MHz grade leaves less of each period to the
+block. The integration notes give the port timing of each grade's views.
+
 Streams
 -------
 
@@ -125,7 +156,7 @@ ignore writes. ``wstrb`` selects the bytes that a write changes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44504421
+     - 0x44504421 (0x44504402 in release 2.0)
      - 31:8 block identifier (0x445044, "DPD" in ASCII), 7:4 release minor number, 3:0 release major number
    * - 0x004
      - ``LANES``
@@ -222,10 +253,15 @@ layout and left the register untouched, so software cannot tell those two apart 
      - 0x44504401
    * - 1.2
      - 0x44504421
+   * - 2.0, the 1,000 MHz grade
+     - 0x44504402
 
 The major number stays in bits 3:0 because 1.0 already read 1 there. With the minor number in bits 7:4, the value of
 1.2 differs from 0x44504401 in a single bit that turns on (bit 5). That bit costs one gate in a layout ECO, whereas a
 major number in bits 7:4 (0x12) would also have to clear bit 0, whose read logic ``ID`` shares with ``LANES``.
+
+Release 2.0 is the 1,000 MHz grade: the function of release 1.2 implemented again from synthesis, so its version field
+is written in the RTL and reads major number 2, minor number 0.
 
 Readback window
 ~~~~~~~~~~~~~~~

@@ -109,16 +109,18 @@ detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 # Repair setup and hold at both corners
 # The scan enable is left free here, so that the shift paths into SI get their hold repair too.
 unset_case_analysis [get_ports scan_en]
+grade_hook cts_before_repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
+grade_hook cts_after_repair
 check_placement
 check_supplies
 set_case_analysis 0 [get_ports scan_en]

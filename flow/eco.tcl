@@ -90,6 +90,8 @@ foreach violator $violators {
   puts "eco: $name from $master to $twin"
 }
 
+grade_hook eco_swaps
+
 # Nothing may be left over a limit or short of slack
 set left [slew_violators]
 puts "eco: [dict size $swapped] drivers swapped, [llength $left] pins left over their slew limit"

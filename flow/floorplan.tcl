@@ -43,6 +43,22 @@ set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows)" \
   $cell_area $macro_area $core_width $core_height $rows]
 
+# Or keep a released layout's core, where one is named
+set released [outline_source]
+if {$released ne ""} {
+  set released_core [$released getCoreArea]
+  set released_dbu [$released getDbUnitsPerMicron]
+  if {[$released_core xMin] != $margin || [$released_core yMin] != $margin} {
+    error "floorplan: $::env(FLOORPLAN_FROM) has another core margin"
+  }
+  set core_width [expr {[$released_core dx] / double($released_dbu)}]
+  set core_height [expr {[$released_core dy] / double($released_dbu)}]
+  set rows [expr {round($core_height / $row_height)}]
+  puts [format "floorplan: core %.2f x %.2f um (%d rows) of %s, starting utilization %.2f%%" \
+    $core_width $core_height $rows $::env(FLOORPLAN_FROM) \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Create the die, rows and tracks
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -17,6 +17,7 @@ estimate_parasitics -global_routing
 report_corners grt_before_repair $repair_corners
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+grade_hook grt_before_repair
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
@@ -28,6 +29,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+grade_hook grt_after_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_2_grt_overflow.rpt
 set_case_analysis 0 [get_ports scan_en]

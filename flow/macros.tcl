@@ -73,6 +73,8 @@ foreach group $groups {
   puts [format "macros: %s at x %.2f, channel %.1f um" [join $names ", "] $x $channel]
   set x [expr {$x + [llength $names] * $macro_width + $channel + $gap}]
 }
+grade_hook macros
+
 # Fix the macros and check that they lie in the core, on the grid and apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set boxes {}

@@ -23,8 +23,11 @@ proc strict {args} {
 
 # Read the design, its views and its constraints
 # With more than one corner, each is defined by its name (slow, fast or typical) and gets its own libraries.
-proc open_design {input {corners SS} {sdc constraints/func.sdc}} {
-  global tech_lef cell_lefs macro_lefs macro_libs design platform_dir
+proc open_design {input {corners SS} {sdc ""}} {
+  global tech_lef cell_lefs macro_lefs macro_libs design platform_dir sdc_dir
+  if {$sdc eq ""} {
+    set sdc $sdc_dir/func.sdc
+  }
   if {[file extension $input] eq ".odb"} {
     read_db $input
   } else {
@@ -53,6 +56,31 @@ proc open_design {input {corners SS} {sdc constraints/func.sdc}} {
   strict read_sdc $sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# The block of a released database whose outline and pins a grade keeps, or "" when none is named
+# in FLOORPLAN_FROM
+proc outline_source {} {
+  if {![info exists ::env(FLOORPLAN_FROM)] || $::env(FLOORPLAN_FROM) eq ""} {
+    return ""
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $::env(FLOORPLAN_FROM)
+  set block [[$db getChip] getBlock]
+  if {$block eq "NULL"} {
+    error "no block in $::env(FLOORPLAN_FROM)"
+  }
+  return $block
+}
+
+# Run a grade's hook of the given name, where the grade has one
+# A grade adds steps to a stage through these; the 850 MHz block has none.
+proc grade_hook {name} {
+  global grade_dir
+  if {$grade_dir ne "" && [file exists $grade_dir/$name.tcl]} {
+    puts "grade: $name"
+    uplevel #0 [list source $grade_dir/$name.tcl]
+  }
 }
 
 # Fail on an endpoint that no constraint times

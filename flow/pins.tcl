@@ -48,7 +48,29 @@ set_io_pin_constraint -pin_names [concat [port_names scan_in*] [port_names scan_
 set_io_pin_constraint -pin_names {core_rst_n core_clk axi_clk axi_rst_n} -region [span bottom 0.46 0.52] -group -order
 set_io_pin_constraint -pin_names [port_names s_axi_*] -region [span bottom 0.56 0.95]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Or copy each pin of a released layout, where one is named
+set released [outline_source]
+if {$released eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  set source_names [lsort [lmap bterm [$released getBTerms] {$bterm getName}]]
+  set names [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
+  if {$source_names ne $names} {
+    error "pins: the ports differ from those of $::env(FLOORPLAN_FROM)"
+  }
+  set tech [ord::get_db_tech]
+  foreach source_bterm [$released getBTerms] {
+    set bterm [$block findBTerm [$source_bterm getName]]
+    foreach source_pin [$source_bterm getBPins] {
+      set pin [odb::dbBPin_create $bterm]
+      foreach box [$source_pin getBoxes] {
+        odb::dbBox_create $pin [$tech findLayer [[$box getTechLayer] getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      $pin setPlacementStatus [$source_pin getPlacementStatus]
+    }
+  }
+  puts "pins: copied the pins of $::env(FLOORPLAN_FROM)"
+}
 
 # Check that every port has a pin shape
 set unplaced 0

@@ -18,9 +18,11 @@ repair_design
 detailed_placement
 
 # Repair setup
+grade_hook place_before_repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
+grade_hook place_after_repair
 check_placement
 check_supplies
 

@@ -7,6 +7,10 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set clock_period_ps 1176
+# The constraints by mode, the 850 MHz block's unless SDC_DIR names a grade's
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+# A grade other than the 850 MHz block names its folder of settings and hooks in GRADE_DIR
+set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : ""}]
 
 # Libraries
 # LVT comes first because it gives the flip-flops, clock gates and clock buffers. SLVT is
@@ -34,3 +38,8 @@ set macro_libs [lmap name $macro_names {string cat $lib_dir/$name.lib}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap flavor $vt_flavors {string cat $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef}]
 set macro_lefs [lmap name $macro_names {string cat $platform_dir/lef/$name.lef}]
+
+# The grade's own periods, constraints and views
+if {$grade_dir ne ""} {
+  source $grade_dir/platform.tcl
+}

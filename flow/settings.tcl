@@ -84,3 +84,8 @@ set max_slvt_share 0.35
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# The grade's own physical settings
+if {$grade_dir ne "" && [file exists $grade_dir/settings.tcl]} {
+  source $grade_dir/settings.tcl
+}

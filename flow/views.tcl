@@ -24,7 +24,7 @@ proc note_derate {call operation} {
   }
 }
 trace add execution set_timing_derate enter note_derate
-open_design $build_dir/6_final.odb $corner constraints/$mode.sdc
+open_design $build_dir/6_final.odb $corner $sdc_dir/$mode.sdc
 trace remove execution set_timing_derate enter note_derate
 if {[dict get $derates late] <= [dict get $derates early]} {
   error "views: the constraints set no global early and late derates"

@@ -3,11 +3,13 @@
 FINAL_ODB ?= $(B)/6_final.odb
 CHECKS_DIR ?= build/checks
 VIEWS_DIR ?= $(B)/views
+# The grade's sign-off configuration
+SIGNOFF_CONFIG ?= signoff/dpd.toml
 
 # The scan shift runs on the placed database until a final one exists
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
 
-.PHONY: checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
+.PHONY: path-classes checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
   check-views-top test-checks layout-figures
 
 checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
@@ -34,7 +36,7 @@ check-pins:
 	@scripts/checks/check_pins.sh $(FINAL_ODB) $(B)/2_2_floorplan.odb $(CHECKS_DIR)/pins
 
 check-clock-slew:
-	@scripts/checks/check_clock_slew.sh $(FINAL_ODB) constraints $(CHECKS_DIR)/clock_slew
+	@scripts/checks/check_clock_slew.sh $(FINAL_ODB) $(SDC_DIR) $(CHECKS_DIR)/clock_slew
 
 # axi_clk's mean insertion against core_clk's at SS and FF, on the extracted views' parasitics
 check-clock-insertion:
@@ -48,7 +50,7 @@ check-clock-insertion:
 # The hand-off views agree on pins, carry every arc, and the FF model is faster than the SS one
 check-views:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/checks/check_views.py $(VIEWS_DIR) dpd signoff/dpd.toml 2>&1 | tee $(CHECKS_DIR)/views.log
+	@python3 scripts/checks/check_views.py $(VIEWS_DIR) dpd $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECKS_DIR)/views.log
 
 # The views as a chip top reads them: port slack through the models against the flat run at SS
 # and FF, and the abstract's pins and free M7 tracks in a top floorplan
@@ -68,3 +70,9 @@ layout-figures:
 	  FIGURES_ODB=$(FINAL_ODB) FIGURES_CORNER=$$corner FIGURES_SPEF=$$spef $(OPENROAD) scripts/layout_figures.tcl 2>&1 | \
 	    tee $(CHECKS_DIR)/layout_figures_$$corner.log | sed -un '/^figures: /p' || exit 1; \
 	done
+
+# Setup slack by path class (macro read, macro write, ports, logic by unit) at SS on a placed database
+PATHS_ODB ?= $(B)/4_3_place.odb
+path-classes: $(PATHS_ODB)
+	@PATHS_ODB=$(PATHS_ODB) PATHS_OUT=$(basename $(PATHS_ODB))_classes.txt $(OPENROAD) scripts/path_classes.tcl 2>&1 | \
+	  tee $(basename $(PATHS_ODB))_classes.log | sed -un '/^paths: /p'

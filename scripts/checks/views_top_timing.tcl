@@ -58,7 +58,7 @@ if {$role eq "flat"} {
 # its reference registers on extracted delays.
 if {$role eq "flat"} {
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $sdc_dir/func.sdc
   sta::worst_slack_cmd max
   set references [open $work/reference_$name.txt w]
   foreach key [array names ::clock_arrival::chosen] {
@@ -163,7 +163,7 @@ if {$role eq "flat"} {
 
   # Source the constraints with ideal clocks, so that at_mean_arrival gives the bare clock
   set ::clock_tree_built 0
-  source constraints/func.sdc
+  source $::sdc_dir/func.sdc
   rename ::set_input_delay ""
   rename ::set_output_delay ""
   rename ::top_set_input_delay ::set_input_delay

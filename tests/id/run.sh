@@ -1,17 +1,19 @@
 #!/bin/bash
-# Patched bench against the 1.1 netlist
+# Patched bench against an earlier netlist
 set -u -o pipefail
 work=$1
+config=${2:-signoff/dpd_id.toml}
+layout=${3:-id=build/dpd_eco}
 rm -rf "$work"
 mkdir -p "$(dirname "$work")"
 
-# Simulate the 1.2 configuration's bench on the 1.1 layout's netlist
-echo "test: gatesim of signoff/dpd_id.toml on build/dpd_eco"
-signoff run signoff/dpd_id.toml --only gatesim -D id=build/dpd_eco --out "$work" >"$work.log" 2>&1
+# Simulate the configuration's bench on the earlier layout's netlist
+echo "test: gatesim of $config with $layout"
+signoff run "$config" --only gatesim -D "$layout" --out "$work" >"$work.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$work.log"
 if [ $status -eq 0 ]; then
-  echo "test: the patched bench passed on the 1.1 netlist"
+  echo "test: the patched bench passed on the earlier netlist"
   exit 1
 fi
 if ! grep -q '^FAIL  *gatesim' "$work.log"; then
@@ -26,4 +28,4 @@ if [ -z "$found" ]; then
   exit 1
 fi
 echo "$found" | sed 's/^ */test: /'
-echo "test: the patched bench fails on the 1.1 netlist, as it should"
+echo "test: the patched bench fails on the earlier netlist, as it should"
