@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice, before and during design work, from the requirements and the plan alone. Each finding
-below was shown with a failing case. The table keeps the case, its severity, the fix that the plan now carries and the
-test or run that covers it. A run or test that is not yet written or not yet passing says so in the last column.
+The plan was reviewed twice, before and during design work, from the requirements and the plan alone, and its
+section on the 1,000 MHz grade once more before that grade's implementation. Each finding below was shown with a
+failing case. The table keeps the case, its severity, the fix that the plan now carries and the test or run that covers
+it. A run or test that is not yet written or not yet passing says so in the last column. The grade's review numbers its
+findings from DR-15 again, so DR-15 to DR-18 appear twice: read each with its section.
 
 First review
 ------------
@@ -167,3 +169,58 @@ Second review
      - A core reset opens every functional clock gate, and the minimum reset length includes clocked cycles after the
        gates open.
      - Testbench run ``resets``: a core reset during a coefficient stall, then a clean adaptation. Passes.
+
+Review of the 1,000 MHz grade
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-15
+     - A path from a Gram macro output at +41 ps at 850 MHz arrives at 1,035 ps derated, 240 ps of it the macro's
+       clock-to-output. At 1,000 ps the other 795 ps must fall to 660 ps, a cut of 17%, and the 13% planned for logic
+       paths leaves it 32 ps late.
+     - medium
+     - Macro paths are budgeted apart. The first consumer of each macro output sits at the macro's pins with SLVT
+       first, and a set early clock on the Gram macros is the fallback.
+     - The grade's first placement record lists the worst paths by class at SS (``make grade-path-classes``): macro
+       reads +58.2 ps, macro writes +233.5 ps, ports +170.1 ps, logic +0.4 ps at worst, none failing. No macro path
+       needed the fallback.
+   * - DR-16
+     - The first draft of the grade's limits set a ceiling of 130,000 cells where the specification's limits have
+       100,000, so the grade's limits differed in more than the two periods.
+     - medium
+     - The grade's limits keep 100,000 and differ from the 850 MHz limits only in the core and AXI periods.
+     - The grade's sign-off ``size`` check against ``signoff/dpd_1000.limits.toml``. Not yet run on a routed layout.
+   * - DR-17
+     - The plan built the grade from the frozen RTL alone, while release 1.2 changed the RTL by a patch, so whatever
+       that patch held would be missing from the part that replaces the 850 MHz block.
+     - medium
+     - Release 1.2 changed only the ``ID`` version field, and the grade carries that function with its own version
+       value, 0x44504402, patched into a copy of the RTL as in 1.2.
+     - The grade's bench reads 0x44504402 at ``ID`` on the grade's RTL (``signoff run signoff/dpd_1000.toml --only
+       bench``, passes) and netlist (the grade's ``gatesim``), and the same bench fails on the 1.2 netlist (``make
+       test-id-1.2``). The gate-level runs are not yet made.
+   * - DR-18
+     - A workload simulated at 1,176 and 2,352 ps gives data toggles per second about 15% below the grade's, while the
+       clock nets take 1,000 ps from the constraints, so power and drop are understated.
+     - low
+     - The grade's workload runs at 1,000 and 2,000 ps through the bench's period argument, which the sign-off takes
+       from the grade's design file.
+     - The grade's sign-off ``power`` and ``ir`` checks, with the record stating the workload's periods. Not yet run on
+       a routed layout.
+   * - DR-19
+     - The die was sized for the 850 MHz netlist at 52%, and a netlist 6% larger from synthesis at 1,000 ps would
+       start at about 55%, which breaks the starting utilization and the floorplan check.
+     - low
+     - The grade's synthesized area stays within about 1% of the 850 MHz netlist's, and the speed comes from SLVT
+       swaps on the same footprint, sizing in repair and placement.
+     - Synthesis at 1,000 ps gave 11,627.9 um2 and 65,297 logic cells against 11,599.1 um2 and 64,985 (+0.25%), and
+       the grade starts at 51.89% in the 850 MHz die (first placement record). The grade's floorplan check runs in
+       CI (``make ci-grade``).

@@ -613,3 +613,102 @@ blockage on each of them. The grid has M1 and M2 rails, M5 and M6 straps, and M8
 directly under the M8 straps so that the current crosses M7 inside the via stacks, whose M7 landings sit on free tracks.
 The M9 straps are the block's supply pins. Each Gram macro draws about 10 mA a rail, several times the cells around it,
 so the macros get M5 straps of their own and closer via stacks.
+
+1,000 MHz grade
+---------------
+
+The 1,000 MHz grade is the same block for a faster SoC, released as 2.0. Its core clock is 1,000 ps and ``axi_clk``
+2,000 ps, still the core clock divided by two at the top. It is implemented again from synthesis, but it keeps the die
+of release 1.0 and every pin where release 1.0 has it, so it takes the 850 MHz block's place in the top floorplan.
+Everything else in this plan stands: the corners, derates and margins, the port delays in picoseconds, scan shift at
+200 MHz, the top's M7 tracks, the supply grid and the limits on slew, SLVT share and drop. The cycle counts do not
+change, so an adaptation's Gram phase and solve take 15% less time.
+
+The grade carries the function of release 1.2 with its own version field, 0x44504402. The version field is patched
+into a copy of the frozen RTL, as are the expected values of the testbench and of the X-propagation bench. The grade's
+constraints are the 850 MHz ones with the grade's periods and a reset bound of one grade period, and they are the one
+place that gives the periods: the synthesis target and the testbench's clocks are read from them.
+
+Budget
+~~~~~~
+
+A register-to-register path has 1,000 - 30 (uncertainty) - 40 (OCV on the clock) - 30 (setup) = 900 ps for
+clock-to-output and logic, and the 5% late derate leaves about 857 ps of nominal delay against 1,025 ps at 850 MHz.
+The worst endpoints of the 850 MHz placement, at +41 ps in the basis generator, the solver, lane 0 and the Gram macro
+wrappers, must therefore lose about 13% of their delay.
+
+Macro paths are budgeted apart, because a read starts with the macro's clock-to-output of 218 ps, 240 ps with the 10%
+derate of the macros' typical-only views, which no implementation shortens. A read path that had +41 ps at 850 MHz
+arrives at 1,035 ps derated, so its other 795 ps must fall to 660 ps, a cut of 17% where logic paths need 13%. A
+write path keeps the macro's setup time and the hold padding on its inputs. The macros' clocks lead the registers'
+by 30 ps in both grades (Clock tree), which a read gains and a write pays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 850 MHz
+     - 1,000 MHz
+   * - register to register, nominal delay after the derate
+     - 1,025 ps
+     - 857 ps
+   * - macro read, logic and wire after the derated clock-to-output
+     - 795 ps for a path at +41 ps
+     - 660 ps
+   * - reference inputs to the first register
+     - about 650 ps
+     - about 475 ps
+   * - observation input to the first register
+     - about 580 ps
+     - about 405 ps
+   * - ``coef_ready`` to the output buffer and ``pipe_en``
+     - about 675 ps
+     - about 500 ps
+   * - AXI4-Lite ports
+     - about 1,380 ps of 2,352 ps
+     - about 1,030 ps of 2,000 ps
+   * - scan ports in ``func``, external delay (two fifths of the period)
+     - 470 ps
+     - 400 ps
+
+Means
+~~~~~
+
+The die is the 850 MHz one and the starting utilization stays at 52%, so the synthesized area must stay within about
+1% of the 850 MHz netlist's. The means are used in this order of cost, each only where the paths of a run call for it:
+
+1. Synthesis maps for delay at the grade's period, within that area.
+2. Timing repair sizes and buffers after placement, after the tree and after global routing, with SLVT cells offered
+   up to the 35% ceiling. SLVT swaps keep the LVT footprint. A stage fails past the ceiling.
+3. The first consumer of each macro output is placed at the macro's pins and gets SLVT first.
+4. The tap register is kept compact beside the lane column selects, and the spine's long nets go on M5 to M7 where
+   the paths show wire delay.
+5. Macro placement and region sizes change where the paths call for it, keeping the north row and the west-to-east
+   order.
+6. The Gram macros' clocks arrive earlier than the registers' by a set amount, paid for on their write side, where the
+   hold padding shrinks as much.
+
+Estimates
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - Derivation
+   * - SLVT share
+     - at most 35% of cells, about 25,000
+     - the ceiling over about 73,000 placed cells
+   * - utilization
+     - 52% at the start, about 55% after the tree and repair
+     - 54.1% at 850 MHz, plus more hold buffers at FF and the larger cells of setup repair
+   * - hold
+     - more and larger hold buffers at FF
+     - faster data paths against the same clock skew and the macros' 50 ps input hold time
+   * - power at TT on the workload
+     - about 94 mW
+     - 79.8 mW at 850 MHz, with the logic and clock parts scaled by the clock rate (18% more)
+   * - static drop
+     - about 1.6% a rail against 2.5%
+     - 1.35% at 850 MHz, scaled as the power

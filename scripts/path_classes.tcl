@@ -9,14 +9,13 @@ if {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)} {
 open_design $odb_file SS
 set block [ord::get_db_block]
 estimate_parasitics -placement
-set margin [expr {[info exists ::env(PATHS_MARGIN)] ? $::env(PATHS_MARGIN) : 100}]
+set margin [expr {[info exists ::env(PATHS_MARGIN)] ? $::env(PATHS_MARGIN) : 1000}]
 
 proc on_macro {pin} {
   if {[get_property $pin is_port]} {
     return 0
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_names}]
 }
 
 proc unit_of {name} {
