@@ -76,3 +76,12 @@ PATHS_ODB ?= $(B)/4_3_place.odb
 path-classes: $(PATHS_ODB)
 	@PATHS_ODB=$(PATHS_ODB) PATHS_OUT=$(basename $(PATHS_ODB))_classes.txt $(OPENROAD) scripts/path_classes.tcl 2>&1 | \
 	  tee $(basename $(PATHS_ODB))_classes.log | sed -un '/^paths: /p'
+
+# The router's own rule check over a whole routed layout, by rule and layer (a record, not a gate)
+RULE_ODB ?= $(FINAL_ODB)
+RULE_OUT ?= build/rule_check/$(notdir $(B))
+.PHONY: route-rule-check
+route-rule-check:
+	@mkdir -p $(RULE_OUT)
+	@RULE_ODB=$(RULE_ODB) RULE_REPORT=$(RULE_OUT)/check_drc.rpt $(OPENROAD) scripts/route_rule_check.tcl 2>&1 | \
+	  tee $(RULE_OUT)/route_rule_check.log | sed -un '/^rules: /p'
