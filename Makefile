@@ -9,7 +9,10 @@ SHELL := /bin/bash
 
 B := $(BUILD_DIR)
 LOGS := $(B)/logs
-OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(sort $(wildcard $(addsuffix /*.tcl,$(GRADE_DIR))))
+OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl \
+  $(wildcard $(addsuffix /platform.tcl,$(GRADE_DIR)) $(addsuffix /settings.tcl,$(GRADE_DIR)))
+# A grade's hooks of one stage, named after it
+grade_hooks = $(sort $(wildcard $(addsuffix /$(1)*.tcl,$(GRADE_DIR))))
 
 .PHONY: ci model-test cases unit signoff-function synth floorplan pdn place cts grt route eco final gds views signoff \
   congestion picture clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
@@ -86,7 +89,7 @@ $(eval $(call inputs,2_2_floorplan,$(B)/2_1_scan.odb $(FLOORPLAN_FROM) flow/floo
 $(B)/2_2_floorplan.odb: $(B)/sums/2_2_floorplan
 	$(call openroad_stage,flow/floorplan.tcl,2_2_floorplan)
 
-$(eval $(call inputs,2_3_macros,$(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,2_3_macros,$(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,macros)))
 $(B)/2_3_macros.odb: $(B)/sums/2_3_macros
 	$(call openroad_stage,flow/macros.tcl,2_3_macros)
 
@@ -98,7 +101,7 @@ $(eval $(call inputs,3_pdn,$(B)/2_4_pins.odb flow/pdn.tcl flow/pdn_grid.tcl $(OP
 $(B)/3_pdn.odb: $(B)/sums/3_pdn
 	$(call openroad_stage,flow/pdn.tcl,3_pdn)
 
-$(eval $(call inputs,4_1_global,$(B)/3_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,4_1_global,$(B)/3_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,global_place)))
 $(B)/4_1_global.odb: $(B)/sums/4_1_global
 	$(call openroad_stage,flow/global_place.tcl,4_1_global)
 
@@ -106,15 +109,15 @@ $(eval $(call inputs,4_2_scan,$(B)/4_1_global.odb flow/scan.tcl $(OPENROAD_COMMO
 $(B)/4_2_scan.odb: $(B)/sums/4_2_scan
 	$(call openroad_stage,flow/scan.tcl,4_2_scan,SCAN_STEP=stitch)
 
-$(eval $(call inputs,4_3_place,$(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,4_3_place,$(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,place_)))
 $(B)/4_3_place.odb: $(B)/sums/4_3_place
 	$(call openroad_stage,flow/place.tcl,4_3_place)
 
-$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,cts_)))
 $(B)/5_1_cts.odb: $(B)/sums/5_1_cts
 	$(call openroad_stage,flow/cts.tcl,5_1_cts)
 
-$(eval $(call inputs,5_2_grt,$(B)/5_1_cts.odb flow/grt.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,5_2_grt,$(B)/5_1_cts.odb flow/grt.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,grt_)))
 $(B)/5_2_grt.odb: $(B)/sums/5_2_grt
 	$(call openroad_stage,flow/grt.tcl,5_2_grt)
 
@@ -123,7 +126,7 @@ $(B)/5_3_route.odb: $(B)/sums/5_3_route
 	$(call openroad_stage,flow/route.tcl,5_3_route)
 
 # ECO on the routed block: what extraction shows over the slew, capacitance or hold limits
-$(eval $(call inputs,5_4_eco,$(B)/5_3_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,5_4_eco,$(B)/5_3_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,eco_)))
 $(B)/5_4_eco.odb: $(B)/sums/5_4_eco
 	$(call openroad_stage,flow/eco.tcl,5_4_eco)
 	$(call openroad_stage,flow/eco_apply.tcl,5_4_eco_apply)
@@ -133,10 +136,11 @@ $(B)/6_final.odb: $(B)/sums/6_final
 	$(call openroad_stage,flow/final.tcl,6_final)
 
 # Picture of the routed block for the run records
+PICTURE_PNG ?= runs/layout_routed.png
 picture: $(B)/6_final.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(B)/6_final.odb PICTURE_PNG=$(abspath $(B))/6_final.png PICTURE_WIDTH=1600 \
 	  $(OPENROAD) flow/picture.tcl 2>&1 | sed -un '/^picture: /p'
-	@python3 scripts/shrink_png.py $(B)/6_final.png runs/layout_routed.png 800
+	@python3 scripts/shrink_png.py $(B)/6_final.png $(PICTURE_PNG) 800
 
 # Congestion map of the global route over the spine and the macro channel mouths
 congestion: $(B)/5_2_grt.odb
@@ -245,7 +249,7 @@ signoff-1.1: eco-1.1
 
 checks-1.1:
 	@status=0; \
-	$(MAKE) checks FINAL_ODB=$(E)/6_final.odb VIEWS_DIR=$(E)/views CHECKS_DIR=build/checks_eco || status=1; \
+	$(MAKE) -k checks FINAL_ODB=$(E)/6_final.odb VIEWS_DIR=$(E)/views CHECKS_DIR=build/checks_eco || status=1; \
 	scripts/checks/check_clock_tolerance.sh $(E)/6_final.odb $(E)/views build/checks_eco/tolerance || status=1; \
 	exit $$status
 
@@ -305,7 +309,7 @@ signoff-1.2: eco-1.2
 
 checks-1.2:
 	@status=0; \
-	$(MAKE) checks FINAL_ODB=$(I)/6_final.odb VIEWS_DIR=$(I)/views CHECKS_DIR=build/checks_id \
+	$(MAKE) -k checks FINAL_ODB=$(I)/6_final.odb VIEWS_DIR=$(I)/views CHECKS_DIR=build/checks_id \
 	  XPROP_RTL=$(I)/src/rtl XPROP_BENCH=$(I)/src/scripts/checks/xprop_tb.sv || status=1; \
 	scripts/checks/check_clock_tolerance.sh $(I)/6_final.odb $(I)/views build/checks_id/tolerance || status=1; \
 	exit $$status
@@ -330,7 +334,7 @@ G_PATCHED := rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
 G_RTL_FILES := $(patsubst rtl/dpd_regs.sv,$(G)/src/rtl/dpd_regs.sv,$(RTL_FILES))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G) GRADE_DIR=flow/1000 SDC_DIR=$(G_SDC_DIR) \
   SDC_FILES="$(G_SDC_FILES)" RTL_FILES="$(G_RTL_FILES)" FLOORPLAN_FROM=$(B)/2_4_pins.odb \
-  SIGNOFF_CONFIG=signoff/dpd_1000.toml
+  SIGNOFF_CONFIG=signoff/dpd_1000.toml PICTURE_PNG=runs/layout_routed_1000.png
 
 define grade_inputs
 $(G)/sums/$(1): $(2) FORCE
@@ -364,7 +368,7 @@ signoff-2.0: grade
 
 checks-2.0:
 	@status=0; \
-	$(GRADE_MAKE) checks CHECKS_DIR=build/checks_1000 XPROP_RTL=$(G)/src/rtl \
+	$(GRADE_MAKE) -k checks CHECKS_DIR=build/checks_1000 XPROP_RTL=$(G)/src/rtl \
 	  XPROP_BENCH=$(G)/src/scripts/checks/xprop_tb.sv || status=1; \
 	scripts/checks/check_clock_tolerance.sh $(G)/6_final.odb $(G)/views build/checks_1000/tolerance || status=1; \
 	exit $$status
@@ -387,16 +391,17 @@ clock-report: $(CLOCK_ODB)
 	    tee $(LOGS)/clock_report_$$corner.log | sed -un '/^clock: /p'; \
 	done
 
-# Full sign-off of the routed block, then the project's own checks
+# Full sign-off of the routed block, then the project's own checks, then the same for releases 1.1, 1.2 and 2.0
 # The own checks run whatever the verdict, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 signoff: $(B)/6_final.gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-2.0 || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and scan stitching, with its checks

@@ -8,7 +8,13 @@ if {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)} {
 }
 open_design $odb_file SS
 set block [ord::get_db_block]
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed block, or estimate them from the placement
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+  read_spef $::env(PATHS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set margin [expr {[info exists ::env(PATHS_MARGIN)] ? $::env(PATHS_MARGIN) : 1000}]
 
 proc on_macro {pin} {

@@ -149,7 +149,7 @@ SIGNOFF PASS from `make signoff` counts as signed off.
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the sign-off command, version 1.6 or later), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, gcc, make and Python 3, with the ASAP7
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, gcc, make and Python 3 (with Pillow for the layout pictures), with the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and is never
 committed.
 
@@ -176,7 +176,13 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make signoff-1.2` / `make checks-1.2` | `signoff run signoff/dpd_id.toml` on the 1.2 layout and the patched sources, then every own check on it (the X-propagation run on the patched RTL and bench) and the skew tolerance check |
 | `make test-frozen-1.2` | the 1.2 configuration's frozen table run on a copy of the 1.2 database with one cell moved, which must fail |
 | `make test-id-1.1` | the 1.2 configuration's `gatesim` on the 1.1 netlist, which must fail on the `ID` read |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make grade-synth`, `make grade-place`, ... `make grade-views` | release 2.0, the 1,000 MHz grade: each flow stage of the 850 MHz block (`synth floorplan pdn place cts grt route eco final gds views`) run in `build/dpd_1000` with the grade's constraints (`constraints/1000`), settings and hooks (`flow/1000`), the patches of `patches/2.0` applied to copies of the sources, and release 1.0's outline and pins; `make grade` builds the GDS and views |
+| `make grade-path-classes`, `make grade-picture`, `make grade-congestion` | the grade's setup slack by path class on its placed database (`scripts/path_classes.tcl`), its layout picture (`runs/layout_routed_1000.png`) and congestion map |
+| `make signoff-2.0` / `make checks-2.0` | `signoff run signoff/dpd_1000.toml` on the grade's layout, then every own check on it (the X-propagation run on the patched RTL and bench) and the skew tolerance check |
+| `make ci-grade` | the grade's `lock`, its flow through global placement and scan stitching, its floorplan check and `signoff run --early` |
+| `make test-id-1.2` | the grade configuration's `gatesim` on the 1.2 netlist, which must fail on the `ID` read |
+| `make route-rule-check RULE_ODB=ODB RULE_OUT=DIR` | the detailed router's rule check (`drt::check_drc`) over a whole routed layout, by rule and layer, as a record (`scripts/route_rule_check.tcl`) |
+| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`), the 1.2 ECO (`make signoff-1.2`) and the 1,000 MHz grade (`make signoff-2.0`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The ECO stages run these scripts, which can also be called alone:
 
@@ -190,4 +196,6 @@ The ECO stages run these scripts, which can also be called alone:
 | `flow/eco_net_diff.py` | `eco_net_diff.py BEFORE.def AFTER.def REPORT`: the nets and components whose connections or wiring differ, with the layers they use |
 | `scripts/checks/check_clock_tolerance.sh` | `check_clock_tolerance.sh FINAL_ODB VIEWS_DIR WORK [MIN_PS]`: the four skew tolerances between the clock pins at SS and FF, each at least MIN_PS (15), through `scripts/checks/clock_tolerance.py` |
 | `tests/frozen/run.sh` | `run.sh CONFIG VARIABLE BUILD WORK`: the configuration's frozen check on a copy of `BUILD/6_final.odb` with one cell moved, given as `-D VARIABLE=WORK`, which must fail |
-| `tests/id/run.sh` | `run.sh WORK`: `gatesim` of `signoff/dpd_id.toml` on the 1.1 netlist, which must fail on the `ID` read |
+| `tests/id/run.sh` | `run.sh WORK [CONFIG VARIABLE=BUILD]`: `gatesim` of CONFIG (`signoff/dpd_id.toml`) on the earlier layout given as `-D VARIABLE=BUILD` (`id=build/dpd_eco`, the 1.1 netlist), which must fail on the `ID` read |
+| `scripts/patched_design.py` | `patched_design.py FOLDER PATCHES DESIGN_OUT [SDC]`: applies a release's patches to copies in `FOLDER/src` and writes a design file that names them, with a grade's periods and constraints taken from its functional SDC |
+| `scripts/path_classes.tcl` | `PATHS_ODB=ODB PATHS_OUT=TABLE [PATHS_SPEF=SPEF PATHS_PROPAGATED=1 PATHS_MARGIN=PS] openroad scripts/path_classes.tcl`: worst setup slack at SS by class (macro read, macro write, ports, logic by unit), on the placement estimate or a routed block's SPEF, with the SLVT share |
