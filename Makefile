@@ -14,12 +14,14 @@ OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl \
 # A grade's hooks of one stage, named after it
 grade_hooks = $(sort $(wildcard $(addsuffix /$(1)*.tcl,$(GRADE_DIR))))
 
-.PHONY: ci model-test cases unit signoff-function synth floorplan pdn place cts grt route eco final gds views signoff \
+.PHONY: ci ci-jobs model-test cases unit signoff-function synth floorplan pdn place cts grt route eco final gds views signoff \
   congestion picture clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
 
 # Continuous integration: model, unit benches, function sign-off, the flow to global placement and its checks,
-# and the same for the 1,000 MHz grade
-ci: model-test unit signoff-function ci-flow ci-grade
+# and the same for the 1,000 MHz grade, two at a time
+ci:
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
+ci-jobs: model-test unit signoff-function ci-flow ci-grade
 
 # C model tests, and each test seen failing on a corrupted input
 model-test:
