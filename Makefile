@@ -336,7 +336,7 @@ G_PATCHED := rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
 G_RTL_FILES := $(patsubst rtl/dpd_regs.sv,$(G)/src/rtl/dpd_regs.sv,$(RTL_FILES))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(G) GRADE_DIR=flow/1000 SDC_DIR=$(G_SDC_DIR) \
   SDC_FILES="$(G_SDC_FILES)" RTL_FILES="$(G_RTL_FILES)" FLOORPLAN_FROM=$(B)/2_4_pins.odb \
-  SIGNOFF_CONFIG=signoff/dpd_1000.toml PICTURE_PNG=runs/layout_routed_1000.png
+  SIGNOFF_CONFIG=signoff/dpd_1000.toml PICTURE_PNG=runs/layout_routed_1000.png CHECKS_DIR=build/checks_1000
 
 define grade_inputs
 $(G)/sums/$(1): $(2) FORCE
@@ -353,7 +353,8 @@ $(G)/design.json: $(G)/sums/src
 $(addprefix $(G)/src/,$(G_PATCHED)): $(G)/design.json ;
 
 # The grade's stages, each as grade-STAGE; every stage from the floorplan on reads release 1.0's pins
-GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes
+GRADE_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes \
+  layout-figures route-rule-check
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade signoff-2.0 checks-2.0 ci-grade test-id-1.2
 grade-synth: $(G)/design.json
 	@$(GRADE_MAKE) synth
