@@ -197,7 +197,8 @@ Review of the 1,000 MHz grade
        100,000, so the grade's limits differed in more than the two periods.
      - medium
      - The grade's limits keep 100,000 and differ from the 850 MHz limits only in the core and AXI periods.
-     - The grade's sign-off ``size`` check against ``signoff/dpd_1000.limits.toml``. Not yet run on a routed layout.
+     - The grade's sign-off ``size`` check against ``signoff/dpd_1000.limits.toml`` passes on the routed grade
+       (72,976 placed cells; release 2.0 record).
    * - DR-17
      - The plan built the grade from the frozen RTL alone, while release 1.2 changed the RTL by a patch, so whatever
        that patch held would be missing from the part that replaces the 850 MHz block.
@@ -205,16 +206,17 @@ Review of the 1,000 MHz grade
      - Release 1.2 changed only the ``ID`` version field, and the grade carries that function with its own version
        value, 0x44504402, patched into a copy of the RTL as in 1.2.
      - The grade's bench reads 0x44504402 at ``ID`` on the grade's RTL (``signoff run signoff/dpd_1000.toml --only
-       bench``, passes) and netlist (the grade's ``gatesim``), and the same bench fails on the 1.2 netlist (``make
-       test-id-1.2``). The gate-level runs are not yet made.
+       bench``) and netlist (the grade's ``gatesim``, 20 of 20 runs), and the same bench fails on the 1.2 netlist
+       (``make test-id-1.2``: the two runs that read ``ID`` fail with "reads 0x44504421, expected 0x44504402").
+       Release 2.0 record.
    * - DR-18
      - A workload simulated at 1,176 and 2,352 ps gives data toggles per second about 15% below the grade's, while the
        clock nets take 1,000 ps from the constraints, so power and drop are understated.
      - low
      - The grade's workload runs at 1,000 and 2,000 ps through the bench's period argument, which the sign-off takes
        from the grade's design file.
-     - The grade's sign-off ``power`` and ``ir`` checks, with the record stating the workload's periods. Not yet run on
-       a routed layout.
+     - The grade's sign-off ``power`` and ``ir`` checks on the workload at 1,000 and 2,000 ps: 90.4 mW against 79.8 mW
+       at 850 MHz, and 1.55% of drop (release 2.0 record). Both pass.
    * - DR-19
      - The die was sized for the 850 MHz netlist at 52%, and a netlist 6% larger from synthesis at 1,000 ps would
        start at about 55%, which breaks the starting utilization and the floorplan check.

@@ -14,6 +14,9 @@ ECO and signed its layout off, and then ``signoff run signoff/dpd_id.toml --rele
 record). Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
 names its run. The figures of releases 1.0 and 1.1 stay in their records.
 
+Release 2.0 is the 1,000 MHz grade of the block, with the same die, pins and function. The section 1,000 MHz grade
+gives what differs and its own figures. Everything else in these notes holds for both grades.
+
 Hand-off views
 --------------
 
@@ -543,6 +546,106 @@ hundreds of picoseconds to spare at every corner.
      - 9.2 mW
    * - leakage, within the parts above
      - 1.2 mW
+
+1,000 MHz grade
+---------------
+
+Release 2.0 is the block for a top whose core clock runs at 1,000 MHz. It has the function of release 1.2 and reads
+0x44504402 at ``ID``. It was implemented again from synthesis at the grade's periods, but in the die of release 1.0
+and with every pin where release 1.0 has it, so a top floorplanned for the 850 MHz block takes it unchanged. Its
+hand-off views are those that ``make grade-views`` writes into ``build/dpd_1000/views/``, with the same files and
+names as the 850 MHz views (section Hand-off views).
+
+.. list-table:: The 1,000 MHz grade against the 850 MHz block
+   :header-rows: 1
+
+   * - The same
+     - Different
+   * - The outline, the pins, their shapes and order (the sign-off's frozen table holds them to release 1.0), the
+       abstract's obstructions, the M7 tracks left to the top and the rules for placing an instance.
+     - ``core_clk`` at 1,000 ps and ``axi_clk`` at 2,000 ps, which the grade's ``func`` constraints give.
+   * - The M9 supply pins and the power grid.
+     - Power and static drop (table below).
+   * - The port budgets in picoseconds outside the block, except the scan ports in ``func``, which keep two fifths
+       of the period (0.40 ns for chains 0 to 14, 0.80 ns for chain 15).
+     - The port timing in the views, the clock insertion and the slack between the clocks.
+   * - The 16 scan chains and their ports, lengths and output polarity, and scan shift at 200 MHz.
+     - The cells, the clock trees and the wires, which are the grade's own.
+   * - At least 15 ps of tolerated skew between the clock pins each way at SS and FF.
+     - ``ID``: 0x44504402 against 0x44504421 in release 1.2.
+
+Drive ``core_clk`` at 1,000 MHz and ``axi_clk`` at 500 MHz, aligned as at 850 MHz (section Clocks). The port budgets
+outside the block are those of the table in the section Port budgets, with the scan ports in ``func`` at 0.40 ns and
+0.80 ns, so the block keeps less of each period inside. Take the port timing, the clock insertion and the guard files
+from the grade's own views, never from the 850 MHz ones. The abstract, the pin order and the GDS's outline and pins
+serve the top floorplan of either grade.
+
+The figures below come from the second grade layout in the release 2.0 run: the sign-off of ``signoff/dpd_1000.toml``
+and the project's checks on that layout in ``make signoff`` on a clean checkout (release 2.0 record). That layout tolerates only 12.4 ps of
+``axi_clk`` arriving late at FF, against the 15 ps that the block must tolerate, so hold the two clock pins within
+12.4 ps that way, or wait for the third layout, which the release 2.0 record describes.
+
+.. list-table:: 1,000 MHz grade, second layout (release 2.0 run)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mean ``core_clk`` insertion at the registers
+     - 301.3 ps (276.4 to 323.0)
+     - 177.7 ps (162.3 to 193.5)
+   * - mean ``axi_clk`` insertion at the registers
+     - 313.2 ps (309.0 to 318.9)
+     - 183.3 ps (179.8 to 188.0)
+   * - ``axi_clk`` late at its pin, at most
+     - 34.0 ps
+     - 12.4 ps
+   * - ``axi_clk`` early at its pin, at most
+     - 77.8 ps
+     - 32.6 ps
+   * - worst setup slack, ``func``
+     - +13.3 ps
+     - +280.9 ps
+   * - worst hold slack, ``func``
+     - +6.6 ps
+     - +9.6 ps
+   * - worst clock-tree slew
+     - 77.5 ps
+     - 71.0 ps
+
+.. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (release 2.0 run)
+   :header-rows: 1
+
+   * - Part
+     - 1,000 MHz grade
+     - 850 MHz block
+   * - total
+     - 90.4 mW
+     - 79.8 mW
+   * - macros
+     - 59.4 mW
+     - 53.7 mW
+   * - clock network
+     - 8.5 mW
+     - 7.2 mW
+   * - sequential cells
+     - 11.4 mW
+     - 9.6 mW
+   * - combinational cells
+     - 11.1 mW
+     - 9.2 mW
+   * - leakage, within the parts above
+     - 1.3 mW
+     - 1.2 mW
+   * - SLVT share of the cells
+     - 0.86%
+     - 0.00%
+   * - the block's worst static drop
+     - 1.55%
+     - 1.35%
+
+The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 631 SLVT cells, which timing repair chose,
+and one clock buffer swapped to SLVT by its ECO stage for the clock-path slew limit.
 
 Release 1.2
 -----------

@@ -17,3 +17,7 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-24-release-1.0,2026-12-24,198a3f1,2,signoff,41.5,0.0,6.7,0,0,23724.6,54.1,70979,clean checkout make signoff in 1 h 35 min; SIGNOFF PASS 28 with lock; every own check passed; every figure equal to the working-tree run; signoff run --release PASS 29 with nothing open
 2026-12-24-release-1.1,2026-12-24,e330624,2,signoff,41.5,0.0,7.5,0,0,23724.6,54.1,70979,metal-only clock ECO on the 1.0 layout; clean checkout make signoff in 2 h 12 min: 1.0 SIGNOFF PASS 29 and ECO SIGNOFF PASS 30 with frozen; 2 nets rerouted; skew tolerance 20.3 ps late and 27.4 ps early at FF; every own check passed on both layouts
 2026-12-25-release-1.2,2026-12-25,8ca5585,2,signoff,41.5,0.0,7.5,0,0,23724.6,54.1,70980,functional ECO on the 1.1 layout: ID reads 0x44504421; 1 OR2 gate on 3 filler sites; 4 nets rerouted on M1 to M3; clean checkout make signoff: 1.0 PASS 29; 1.1 PASS 30 (same DEF); 1.2 PASS 30 with equiv and frozen; every own check passed on all three layouts; --release PASS 30
+2026-12-25-grade-first-placement,2026-12-25,c5d9b7d,2,place,0.4,0.0,,,,23724.6,52.6,69172,1000 MHz grade; ideal clocks at SS func; no SLVT; macro reads +58.2 ps; macro writes +233.5 ps; ports +170.1 ps
+2026-12-25-grade-first-placement-grt,2026-12-25,c5d9b7d,2,grt,-2.5,-5.0,13.2,0,,23724.6,54.9,72986,1000 MHz grade; global route estimate SS and FF; hold is FF; 0.9% SLVT; went on to detailed routing
+2026-12-25-grade-first-route,2026-12-25,f7cbfb1,2,signoff,13.5,0.0,3.4,0,0,23724.6,54.9,72986,1000 MHz grade first routed layout; SIGNOFF PASS 29; own checks failed: clock-tree slew 81.1 ps; axi_clk 34.8 ps behind core_clk at SS; FF late skew tolerance 3.4 ps
+2026-12-25-release-2.0,2026-12-25,127a2e8,2,signoff,13.3,0.0,6.6,0,0,23724.6,54.9,72976,clean checkout make signoff: 1.0 PASS 29 (DEF equal to release); 1.1 PASS 30; 1.2 PASS 30; grade second layout 29 passed and record missing then PASS 29 with --record; grade own checks pass but FF late skew tolerance 12.4 ps of 15
