@@ -112,8 +112,8 @@ Router rule check
 ``make route-rule-check`` runs the detailed router's ``drt::check_drc`` over a whole layout in seven strips aligned
 to its tiles. On the release 1.0, 1.1 and 1.2 layouts it reports the same 795 markers: ``Lef58EolKeepOut`` (526 on M2
 to M5), ``Metal Spacing`` (141), ``Corner Spacing`` (61), ``Lef58SpacingEndOfLine`` (54) and ``Min Width`` (13). None
-names a net that an ECO changed. Every marker lies within 100 nm of a tile edge of the checker (tiles of seven
-0.57 um global-routing cells), 777 of them within 30 nm. Each tile loads the shapes within about 4 um of itself, so
+names a net that an ECO changed. Every marker has an edge within 100 nm of a tile edge of the checker (tiles of seven
+0.57 um global-routing cells, 3.99 um), 702 of them within 30 nm. Each tile loads the shapes within about 4 um of itself, so
 where that boundary passes between a via and its wire, the via is loaded without the wire and the checker sees a gap
 in one net's metal. At ``_003334_`` on M4, for example, the marker is a 32 nm gap between two VIA34 pads, which the
 DEF's wire ``( 125649 23916 ) ( 125721 * )`` fills. The 72 markers that name two nets are parallel runs at exactly
@@ -122,5 +122,10 @@ the minimum spacing, and the other 5 are notches inside a cell's own pin or two 
 The sign-off's ``routing`` check runs the same checker, but at three tile sizes (17, 21.3 and 13.1 um) and keeps a
 marker only where the same rule, layer and nets show at every size, because a true violation does not depend on the
 tiling. On the 1.2 layout its 17 um pass found 153 markers and its 21.3 um pass 13, none in common, so it passed. The
-margin of about 4 um was measured with shifted and resized tiles, not read in the router's source. The grade's own
-whole-layout check ran out of memory beside two sign-off runs and is recorded below when it has run.
+margin of about 4 um was measured with shifted and resized tiles, not read in the router's source.
+
+On the grade's second layout the same check (``make route-rule-check`` on a copy of the clean run's database) reports
+961 markers of the same five rules, on M1 to M5: ``Lef58EolKeepOut`` 655, ``Metal Spacing`` 166, ``Corner Spacing``
+60, ``Lef58SpacingEndOfLine`` 57 and ``Min Width`` 23. All 961 have an edge within 100 nm of a tile edge, 855 within
+30 nm, as on the 850 MHz layouts, and the sign-off's ``routing`` check passed the layout. Its markers were not
+examined one by one. A first run beside two sign-off runs was killed for memory.

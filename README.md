@@ -186,8 +186,8 @@ Open at 2.0:
   time (`make ci`); its time with the grade is not yet measured.
 - The detailed router's rule check over a whole layout (`make route-rule-check`) reports 795 markers on each of the
   1.0, 1.1 and 1.2 layouts, every one examined a false marker at the checker's tile edges, which the sign-off's
-  routing check rejects by checking at three tile sizes (release 2.0 record). The grade's whole-layout run was stopped
-  by memory beside the sign-off runs and is not yet recorded.
+  routing check rejects by checking at three tile sizes (release 2.0 record). The grade's second layout has 961 of the
+  same kind, all at tile edges; those were counted, not examined one by one.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
 failing test.
