@@ -19,20 +19,20 @@ dpd,wire_length_um,374155
 dpd-1000,bench_gram_cycles,71709
 dpd-1000,bench_gram_lanes,2
 dpd-1000,bench_solve_cycles,31423
-dpd-1000,cell_area_um2,10080.5
+dpd-1000,cell_area_um2,10083.7
 dpd-1000,core_area_um2,23724.6
 dpd-1000,die_area_um2,24412.8
 dpd-1000,excepted_endpoints,24
 dpd-1000,exceptions,5
 dpd-1000,gram_lane_cycles,143418
-dpd-1000,hold_slack_ns,0.006575
+dpd-1000,hold_slack_ns,0.005584
 dpd-1000,max_delays_ns,1
 dpd-1000,period_ns,1
-dpd-1000,power_mw,90.4102
-dpd-1000,setup_slack_ns,0.01333
+dpd-1000,power_mw,90.4107
+dpd-1000,setup_slack_ns,0.013589
 dpd-1000,synth_cells,69335
 dpd-1000,timed_endpoints,35744
-dpd-1000,wire_length_um,371814
+dpd-1000,wire_length_um,371865
 dpd-eco,bench_gram_cycles,71709
 dpd-eco,bench_gram_lanes,2
 dpd-eco,bench_solve_cycles,31423
