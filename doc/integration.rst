@@ -580,40 +580,42 @@ outside the block are those of the table in the section Port budgets, with the s
 from the grade's own views, never from the 850 MHz ones. The abstract, the pin order and the GDS's outline and pins
 serve the top floorplan of either grade.
 
-The figures below come from the second grade layout in the release 2.0 run: the sign-off of ``signoff/dpd_1000.toml``
-and the project's checks on that layout in ``make signoff`` on a clean checkout (release 2.0 record). That layout tolerates only 12.4 ps of
-``axi_clk`` arriving late at FF, against the 15 ps that the block must tolerate, so hold the two clock pins within
-12.4 ps that way, or wait for the third layout, which the release 2.0 record describes.
+The figures below come from the grade's third layout, built in the clean checkout of the release 2.0 run: the
+sign-off of ``signoff/dpd_1000.toml`` and the project's checks on that layout (release 2.0 record).
 
-.. list-table:: 1,000 MHz grade, second layout (release 2.0 run)
+.. list-table:: 1,000 MHz grade, clocks and timing (release 2.0 run, third layout)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - mean ``core_clk`` insertion at the registers
-     - 301.3 ps (276.4 to 323.0)
-     - 177.7 ps (162.3 to 193.5)
+     - 301.6 ps (276.5 to 322.3)
+     - 177.7 ps (162.1 to 192.8)
    * - mean ``axi_clk`` insertion at the registers
-     - 313.2 ps (309.0 to 318.9)
-     - 183.3 ps (179.8 to 188.0)
+     - 287.9 ps (284.2 to 291.3)
+     - 168.3 ps (165.5 to 170.7)
    * - ``axi_clk`` late at its pin, at most
-     - 34.0 ps
-     - 12.4 ps
+     - 60.7 ps
+     - 27.8 ps
    * - ``axi_clk`` early at its pin, at most
-     - 77.8 ps
-     - 32.6 ps
+     - 77.4 ps
+     - 31.2 ps
    * - worst setup slack, ``func``
-     - +13.3 ps
-     - +280.9 ps
+     - +13.6 ps
+     - +280.6 ps
    * - worst hold slack, ``func``
-     - +6.6 ps
-     - +9.6 ps
+     - +5.6 ps
+     - +9.2 ps
    * - worst clock-tree slew
-     - 77.5 ps
-     - 71.0 ps
+     - 78.0 ps
+     - 71.5 ps
 
-.. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (release 2.0 run)
+Balance your trees to these register means, as at 850 MHz. The FF window binds: hold the two clock pins within
+27.8 ps of each other, either way.
+
+.. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (release 2.0 run,
+   third layout)
    :header-rows: 1
 
    * - Part
@@ -638,14 +640,14 @@ and the project's checks on that layout in ``make signoff`` on a clean checkout 
      - 1.3 mW
      - 1.2 mW
    * - SLVT share of the cells
-     - 0.86%
+     - 0.87%
      - 0.00%
    * - the block's worst static drop
      - 1.55%
      - 1.35%
 
-The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 631 SLVT cells, which timing repair chose,
-and one clock buffer swapped to SLVT by its ECO stage for the clock-path slew limit.
+The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 632 SLVT cells: timing repair chose them, and
+its ECO stage swapped one clock buffer for the clock-path slew limit.
 
 Release 1.2
 -----------

@@ -106,6 +106,63 @@ at SS and 21.1 ps at FF on the estimate. From the second layout's figures and th
 26 ps late and 19 ps early tolerance at FF. It is rebuilt from the tree stage in the same clean checkout with ``make
 signoff-2.0 SIGNOFF_FLAGS=--record``.
 
+Third layout
+------------
+
+The clone moved to commit 1fc97b2 (the third layout's tree stage of 2c8fcc1 and records only), and ``make signoff-2.0
+SIGNOFF_FLAGS=--record`` rebuilt the grade from its tree stage and signed it off in 77 minutes. The tree stage took
+two buffers out of the chain, the router again finished with 0 violations, and the ECO stage swapped the same clock
+buffer for its 81.8 ps pin. The sign-off gave SIGNOFF PASS, 29 passed, and wrote the record rows that are committed,
+and every own check passed: the scan shift, the X-propagation run on the patched RTL, the Vt mix, the M7 tracks, the
+pins and outline, the clock-tree slew, the insertion, the views alone and as a top reads them, and the skew
+tolerance. Then ``signoff run signoff/dpd_1000.toml --release`` ran on the same build at commit 52959e0, with
+``signoff/pending`` empty.
+
+.. list-table:: Third grade layout against the second (release 2.0 run)
+   :header-rows: 1
+
+   * - Figure
+     - Second layout
+     - Third layout
+   * - ``axi_clk`` delay buffers in the path
+     - 10
+     - 9
+   * - ``core_clk`` minus ``axi_clk`` mean insertion, SS and FF
+     - -11.9 and -5.6 ps
+     - +13.7 and +9.3 ps
+   * - Tolerated skew, FF, late and early
+     - 12.4 and 32.6 ps
+     - 27.8 and 31.2 ps
+   * - Tolerated skew, SS, late and early
+     - 34.0 and 77.8 ps
+     - 60.7 and 77.4 ps
+   * - Worst setup, SS
+     - +13.3 ps
+     - +13.6 ps
+   * - Worst hold, SS and FF
+     - +6.6 and +9.6 ps
+     - +5.6 and +9.2 ps
+   * - Placed cells, SLVT share
+     - 72,976, 0.86%
+     - 73,007, 0.87%
+   * - Clock-tree slew, SS
+     - 77.5 ps
+     - 78.0 ps
+   * - ``core_clk`` skew at the registers, SS
+     - 46.6 ps
+     - 45.8 ps
+   * - Power at TT, static drop
+     - 90.4 mW, 1.55%
+     - 90.4 mW, 1.55%
+   * - Views read by a top, worst difference from flat timing
+     - +7.0 ps
+     - +6.9 ps
+
+The late tolerance came out 1.8 ps above the prediction and the early one 12 ps above it. The hold repair after the
+tree mends every path short of its 15 ps margin, which most likely restored the paths from ``axi_clk`` into ``core_clk``
+that the earlier ``axi_clk`` had narrowed; that was not traced path by path. The whole-layout rule check was not rerun on the third
+layout, whose routing the sign-off's ``routing`` check passed.
+
 Router rule check
 -----------------
 

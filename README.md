@@ -51,42 +51,43 @@ paths through the macros, power and IR drop are estimates.
 
 ### 1,000 MHz grade
 
-Figures of the grade's layout in the clean-checkout run of `runs/2026-12-25-release-2.0.rst` (commit 127a2e8, the
-grade's second routed layout): its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
+Figures of the grade's third routed layout, release 2.0 (commit 2c8fcc1, built in the clean checkout of
+`runs/2026-12-25-release-2.0.rst`): its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
 column repeats the table above.
 
 | Target | Specification | 1,000 MHz grade | 850 MHz (1.2) |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +13.3 ps worst over func and shift, SS, TT and FF | +41.5 ps |
-| Hold at SS and FF | >= 0 | +6.6 ps (SS); +9.6 ps at FF | +7.5 ps |
+| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +13.6 ps worst over func and shift, SS, TT and FF | +41.5 ps |
+| Hold at SS and FF | >= 0 | +5.6 ps (SS); +9.2 ps at FF | +7.5 ps |
 | Synthesized area | within about 1% of the 850 MHz netlist's | 11,627.9 um2, 65,297 logic cells (+0.25%) | 11,599.1 um2, 64,985 |
 | Die and pins | release 1.0's | frozen table: ports, pins, pin order and outline equal to release 1.0 | release 1.0 |
 | Starting utilization | 52% | 51.9%; 54.9% after the tree and repair | 51.9%; 54.1% |
-| SLVT share | <= 35% | 0.86% | 0.00% |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 11.9 ps later at SS, 5.6 ps at FF (extracted) | 11.3 and 7.0 ps earlier |
-| `core_clk` skew at the registers | under 50 ps at SS | 46.6 ps SS, 31.2 ps FF | 43.7 ps, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | **12.4 ps late** and 32.6 ps early at FF, 34.0 and 77.8 ps at SS: **not met at FF** | 20.3 and 27.4 ps at FF |
-| Clock-tree slew | <= 80 ps | 77.5 ps SS, 72.1 ps TT, 71.0 ps FF, both modes | 70.8 ps |
+| SLVT share | <= 35% | 0.87% | 0.00% |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.7 ps earlier at SS, 9.3 ps at FF (extracted) | 11.3 and 7.0 ps earlier |
+| `core_clk` skew at the registers | under 50 ps at SS | 45.8 ps SS, 30.6 ps FF | 43.7 ps, 34.7 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 27.8 ps late and 31.2 ps early at FF, 60.7 and 77.4 ps at SS | 20.3 and 27.4 ps at FF |
+| Clock-tree slew | <= 80 ps | 78.0 ps SS, 72.6 ps TT, 71.5 ps FF, both modes | 70.8 ps |
 | Every third M7 track free, pin edges | as at 850 MHz | 0 shapes on 1,024 owned tracks; 289 pins on their edges | the same |
 | Scan | 16 chains shifting through | 16 chains, every bit through every chain | the same |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc (52 windows) and lvs pass | the same |
 | `ID` | 0x44504402 | read on the grade's RTL and netlist; the same bench fails on the 1.2 netlist (`make test-id-1.2`) | 0x44504421 |
 | Static IR drop | <= 2.5% per rail | 1.55% worst rail | 1.35% |
-| Views read by a top | within 8 ps of flat timing | +7.0 ps worst (SS setup) | +7.3 ps |
+| Views read by a top | within 8 ps of flat timing | +6.9 ps worst (SS setup) | +7.3 ps |
 | Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.8 mW: 7.2, 9.6, 9.2, 53.7, 1.2 |
 
 ## Release
 
-Release 2.0, the 1,000 MHz grade, is not signed off. Its layout of commit 127a2e8 gave SIGNOFF PASS on
-`signoff/dpd_1000.toml` (29 passed) in a clean-checkout run, and every own check on it passed but the tolerance to
-skew between the clock pins, which is 12.4 ps late at FF against the 15 ps required. That item stands in
-`signoff/pending`. In the same clean checkout, with `build/` linked to an empty folder, `make signoff` rebuilt release
-1.0 with a DEF byte for byte equal to release 1.0's and gave SIGNOFF PASS on `signoff/dpd.toml` (29), on
-`signoff/dpd_eco.toml` (30) and on `signoff/dpd_id.toml` (30). The grade's first sign-off in that run failed `record`
-only, because `runs/signoff.csv` had no row for it yet; `signoff run signoff/dpd_1000.toml --record` on the same build
-then gave SIGNOFF PASS and wrote the rows that are committed. The record is `runs/2026-12-25-release-2.0.rst`. A third
-grade layout, whose tree takes one more buffer out of the `axi_clk` delay chain to widen that tolerance, is the next
-run (same record). The grade's views are in `build/dpd_1000/views/` after `make grade`.
+Release 2.0, the 1,000 MHz grade, is commit 52959e0, recorded in `runs/2026-12-25-release-2.0.rst`. In a clean
+checkout with `build/` linked to an empty folder, `make signoff` rebuilt release 1.0 with a DEF byte for byte equal to
+release 1.0's and gave SIGNOFF PASS on `signoff/dpd.toml` (29 passed), `signoff/dpd_eco.toml` (30) and
+`signoff/dpd_id.toml` (30), with every own check passing on the three layouts. Its grade layout (commit 127a2e8) passed
+29 checks and failed `record`, which had no row for the grade yet, and one own check, the tolerance to skew between the
+clock pins (12.4 ps late at FF against 15). The grade was then rebuilt from its tree stage in the same build with one
+more buffer out of the `axi_clk` delay chain (commit 2c8fcc1), and `make signoff-2.0 SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS (29 passed, record rows written) with every own check passing, the tolerance at 27.8 ps late and 31.2 ps
+early at FF. Then `signoff run signoff/dpd_1000.toml --release` on that build gave SIGNOFF PASS (30 passed) with
+nothing held open. No stage input of the 850 MHz releases differs between the commits of the run. The grade's views
+are in `build/dpd_1000/views/` after `make grade`.
 
 Release 1.2 is commit 8ca5585: the release 1.1 layout with a functional ECO that sets the version field of the `ID`
 register, which now reads 0x44504421 (the interface specification gives the encoding). One `OR2x2_ASAP7_75t_L` gate,
@@ -115,7 +116,7 @@ eco-1.1`.
 Release 1.0 is commit 198a3f1, recorded in `runs/2026-12-24-release-1.0.rst`: `make signoff` on a clean checkout gave
 SIGNOFF PASS (28 passed, `lock` among them) and every own check passed, and `signoff run signoff/dpd.toml --release`
 gave SIGNOFF PASS (29 passed) with nothing held open. `make` still rebuilds it from the same RTL, constraints and
-scripts. `signoff/pending` holds only the 1,000 MHz grade's open own check.
+scripts. `signoff/pending` is empty.
 
 ## Status
 
@@ -172,16 +173,19 @@ Open at 1.2, each written down in the run records:
 Closed at 2.0 (the 1,000 MHz grade): the grade's constraints (`constraints/1000`, which alone give its periods), its
 `ID` patches (`patches/2.0`), its configuration with release 1.0's die and pins frozen, its own stages in
 `build/dpd_1000` (`make grade-STAGE`) with its hooks in `flow/1000`, its plan section, review rows DR-15 to DR-19, its
-views and integration notes, and its sign-off (SIGNOFF PASS 29 with the record written). Setup closed with the 850 MHz
-flow's own repair: 0.86% SLVT and no macro-path, tap-register, spine or macro-placement change was needed. The 850 MHz
-stages read none of the grade's files, and release 1.0 rebuilt byte for byte equal.
+views and integration notes, and its sign-off (SIGNOFF PASS, and PASS with `--release`). Setup closed with the 850 MHz
+flow's own repair: 0.87% SLVT and no macro-path, tap-register, spine or macro-placement change was needed. The grade's
+tree stage takes `axi_clk` 20 ps ahead of `core_clk` on the placement estimate, which reads the `core_clk` tree 25 to
+30 ps late, and its ECO stage holds clock nets under 76 ps by SLVT swaps. The 850 MHz stages read none of the grade's
+files, and release 1.0 rebuilt byte for byte equal.
 
 Open at 2.0:
 
-- The grade tolerates only 12.4 ps of `axi_clk` arriving late at its pin against `core_clk` at FF, against 15 ps
-  (`scripts/checks/check_clock_tolerance.sh`; listed in `signoff/pending`). The placement estimate reads the `core_clk`
-  tree 25 to 30 ps later at SS than extraction does, so the tree stage's one-buffer correction fell short. A layout
-  with a second buffer taken out is being built (run record of release 2.0).
+- The grade's tree stage corrects the placement estimate's clock bias by a set lead (20 ps at SS), measured on the
+  first two layouts, not by a better estimate. The worst clock-tree slew is 78.0 ps at SS against 80 ps, after one
+  SLVT swap, and the worst setup +13.6 ps, so the grade has less margin than the 850 MHz block.
+- The tap register still spreads as at 850 MHz, and the grade's macro paths were not given their own placement: no
+  path class needed it (macro reads +52.6 ps on the second layout's extraction).
 - CI now runs the grade's flow through global placement and its early sign-off beside the 850 MHz one, two jobs at a
   time (`make ci`); its time with the grade is not yet measured.
 - The detailed router's rule check over a whole layout (`make route-rule-check`) reports 795 markers on each of the
