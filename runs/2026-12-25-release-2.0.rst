@@ -186,3 +186,6 @@ On the grade's second layout the same check (``make route-rule-check`` on a copy
 60, ``Lef58SpacingEndOfLine`` 57 and ``Min Width`` 23. All 961 have an edge within 100 nm of a tile edge, 855 within
 30 nm, as on the 850 MHz layouts, and the sign-off's ``routing`` check passed the layout. Its markers were not
 examined one by one. A first run beside two sign-off runs was killed for memory.
+
+The picture ``runs/layout_routed_1000.png`` is the third layout, from ``make grade-picture`` on the clean checkout's
+build.

@@ -51,6 +51,10 @@ paths through the macros, power and IR drop are estimates.
 
 ### 1,000 MHz grade
 
+![Routed 1,000 MHz grade](runs/layout_routed_1000.png)
+
+The grade's third routed layout without its supply grid (`make grade-picture`).
+
 Figures of the grade's third routed layout, release 2.0 (commit 2c8fcc1, built in the clean checkout of
 `runs/2026-12-25-release-2.0.rst`): its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
 column repeats the table above.
