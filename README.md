@@ -181,7 +181,9 @@ views and integration notes, and its sign-off (SIGNOFF PASS, and PASS with `--re
 flow's own repair: 0.87% SLVT and no macro-path, tap-register, spine or macro-placement change was needed. The grade's
 tree stage takes `axi_clk` 20 ps ahead of `core_clk` on the placement estimate, which reads the `core_clk` tree 25 to
 30 ps late, and its ECO stage holds clock nets under 76 ps by SLVT swaps. The 850 MHz stages read none of the grade's
-files, and release 1.0 rebuilt byte for byte equal.
+files, and release 1.0 rebuilt byte for byte equal. CI (`make ci`) runs the grade's `lock`, its flow through global placement, its floorplan check and its
+early sign-off beside the 850 MHz ones, two jobs at a time: `.ci/run` on a fresh clone with an empty home folder took
+13 min 36 s on this machine.
 
 Open at 2.0:
 
@@ -190,8 +192,6 @@ Open at 2.0:
   SLVT swap, and the worst setup +13.6 ps, so the grade has less margin than the 850 MHz block.
 - The tap register still spreads as at 850 MHz, and the grade's macro paths were not given their own placement: no
   path class needed it (macro reads +52.6 ps on the second layout's extraction).
-- CI now runs the grade's flow through global placement and its early sign-off beside the 850 MHz one, two jobs at a
-  time (`make ci`); its time with the grade is not yet measured.
 - The detailed router's rule check over a whole layout (`make route-rule-check`) reports 795 markers on each of the
   1.0, 1.1 and 1.2 layouts, every one examined a false marker at the checker's tile edges, which the sign-off's
   routing check rejects by checking at three tile sizes (release 2.0 record). The grade's second layout has 961 of the
