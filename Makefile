@@ -12,7 +12,7 @@ LOGS := $(B)/logs
 OPENROAD_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl \
   $(wildcard $(addsuffix /platform.tcl,$(GRADE_DIR)) $(addsuffix /settings.tcl,$(GRADE_DIR)))
 # A grade's hooks of one stage, named after it
-grade_hooks = $(sort $(wildcard $(addsuffix /$(1)*.tcl,$(GRADE_DIR))))
+grade_hooks = $(sort $(wildcard $(addsuffix /$(1)*.tcl,$(GRADE_DIR) $(GRADE_SHARED))))
 
 .PHONY: ci ci-jobs model-test cases unit signoff-function synth floorplan pdn place cts grt route eco final gds views signoff \
   congestion picture clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
@@ -95,11 +95,11 @@ $(eval $(call inputs,2_3_macros,$(B)/2_2_floorplan.odb flow/macros.tcl $(OPENROA
 $(B)/2_3_macros.odb: $(B)/sums/2_3_macros
 	$(call openroad_stage,flow/macros.tcl,2_3_macros)
 
-$(eval $(call inputs,2_4_pins,$(B)/2_3_macros.odb $(FLOORPLAN_FROM) flow/pins.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,2_4_pins,$(B)/2_3_macros.odb $(FLOORPLAN_FROM) $(PINS_FROM) flow/pins.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 $(B)/2_4_pins.odb: $(B)/sums/2_4_pins
 	$(call openroad_stage,flow/pins.tcl,2_4_pins)
 
-$(eval $(call inputs,3_pdn,$(B)/2_4_pins.odb flow/pdn.tcl flow/pdn_grid.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+$(eval $(call inputs,3_pdn,$(B)/2_4_pins.odb flow/pdn.tcl flow/pdn_grid.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,pdn_)))
 $(B)/3_pdn.odb: $(B)/sums/3_pdn
 	$(call openroad_stage,flow/pdn.tcl,3_pdn)
 
@@ -124,8 +124,10 @@ $(B)/5_2_grt.odb: $(B)/sums/5_2_grt
 	$(call openroad_stage,flow/grt.tcl,5_2_grt)
 
 $(eval $(call inputs,5_3_route,$(B)/5_2_grt.odb flow/route.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
+# A detailed route takes 25 to 30 GB, so the sign-off's parallel chains route one at a time
+ROUTE_LOCK := build/route.lock
 $(B)/5_3_route.odb: $(B)/sums/5_3_route
-	$(call openroad_stage,flow/route.tcl,5_3_route)
+	$(call openroad_stage,flow/route.tcl,5_3_route,flock $(ROUTE_LOCK))
 
 # ECO on the routed block: what extraction shows over the slew, capacitance or hold limits
 $(eval $(call inputs,5_4_eco,$(B)/5_3_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,eco_)))
@@ -386,6 +388,67 @@ ci-grade: $(G)/design.json $(B)/2_4_pins.odb
 test-id-1.2: $(G)/design.json $(I)/6_final.odb
 	@tests/id/run.sh build/gatesim_2.0_on_1.2 signoff/dpd_1000.toml grade=build/dpd_id
 
+# Release 3.0: the three-lane derivative. It carries release 1.2's function at LANES = 3 with its own ID
+# version field; patches/3.0 also sets the top's LANES default to 3 in the copy, so that synthesis, the
+# bench, coverage, mutants and the proofs all see three lanes. It is implemented from synthesis at
+# 850 MHz in an outline of its own, sized by the floorplan script from its synthesis, with release 1.0's
+# pins carried to the new edges (PINS_FROM), by a second make in $(L3) with its settings and hooks
+# (flow/lanes3, which also runs the grade's clock hooks). The 850 MHz and 1,000 MHz stages read none of
+# these files.
+L3 := build/dpd_lanes3
+L3_LANES := 3
+L3_PATCHED := rtl/dpd.sv rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
+L3_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(L3_PATCHED)),$(L3)/src/$(file),$(file)))
+LANES3_MAKE = $(MAKE) --no-print-directory LANES=$(L3_LANES) BUILD_DIR=$(L3) GRADE_DIR=flow/lanes3 \
+  GRADE_SHARED=flow/1000 RTL_FILES="$(L3_RTL_FILES)" PINS_FROM=$(B)/2_4_pins.odb \
+  SIGNOFF_CONFIG=signoff/dpd_lanes3.toml PICTURE_PNG=runs/layout_routed_lanes3.png CHECKS_DIR=build/checks_lanes3
+
+define lanes3_inputs
+$(L3)/sums/$(1): $(2) FORCE
+	@mkdir -p $(L3)/sums
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
+# Patched copies of the sources, and a design file that names them
+$(eval $(call lanes3_inputs,src,$(L3_PATCHED) design.json $(wildcard patches/3.0/*.patch) scripts/patched_design.py))
+$(L3)/design.json: $(L3)/sums/src
+	@echo "flow: lanes3_sources"
+	@python3 scripts/patched_design.py $(L3) patches/3.0 $@ | sed -un '/^design: /p'
+$(addprefix $(L3)/src/,$(L3_PATCHED)): $(L3)/design.json ;
+
+# The derivative's stages, each as lanes3-STAGE; the pin stage reads release 1.0's pins
+LANES3_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes \
+  layout-figures route-rule-check
+.PHONY: $(addprefix lanes3-,$(LANES3_STAGES)) lanes3 signoff-3.0 checks-3.0 ci-lanes3 test-id-3.0
+lanes3-synth: $(L3)/design.json
+	@$(LANES3_MAKE) synth
+$(foreach stage,$(filter-out synth,$(LANES3_STAGES)),$(eval lanes3-$(stage): $(L3)/design.json $(B)/2_4_pins.odb ; \
+  @$$(LANES3_MAKE) $(stage)))
+lanes3: lanes3-gds lanes3-views
+
+# Sign-off of the derivative, with release 1.0's ports and pin order frozen, then every own check on its
+# layout, the tolerance of its clock pins to skew among them
+signoff-3.0: lanes3
+	@status=0; \
+	$(SIGNOFF) run signoff/dpd_lanes3.toml --out build/signoff_lanes3 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-3.0 || status=1; \
+	exit $$status
+
+checks-3.0:
+	@status=0; \
+	$(LANES3_MAKE) -k checks CHECKS_DIR=build/checks_lanes3 XPROP_RTL=$(L3)/src/rtl \
+	  XPROP_BENCH=$(L3)/src/scripts/checks/xprop_tb.sv || status=1; \
+	scripts/checks/check_clock_tolerance.sh $(L3)/6_final.odb $(L3)/views build/checks_lanes3/tolerance || status=1; \
+	exit $$status
+
+# CI: the derivative's lock
+ci-lanes3:
+	$(SIGNOFF) run signoff/dpd_lanes3.toml --only lock --out build/signoff_lock_lanes3
+
+# The derivative's bench must fail on the 1.2 netlist, which reads the 1.2 ID
+test-id-3.0: $(L3)/design.json $(I)/6_final.odb
+	@tests/id/run.sh build/gatesim_3.0_on_1.2 signoff/dpd_lanes3.toml lanes3=build/dpd_id
+
 # Clock insertion and skew per clock, one corner a session
 CLOCK_ODB ?= $(B)/5_1_cts.odb
 clock-report: $(CLOCK_ODB)
@@ -394,17 +457,21 @@ clock-report: $(CLOCK_ODB)
 	    tee $(LOGS)/clock_report_$$corner.log | sed -un '/^clock: /p'; \
 	done
 
-# Full sign-off of the routed block, then the project's own checks, then the same for releases 1.1, 1.2 and 2.0
-# The own checks run whatever the verdict, and the target fails if either fails.
+# Full sign-off of every release and the derivative, in three chains side by side: release 1.0 with its own
+# checks, then the ECO releases 1.1 and 1.2 built on it; the 1,000 MHz grade; the three-lane derivative.
+# The own checks run whatever the verdict, and the target fails if any chain fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
-signoff: $(B)/6_final.gds views
+.PHONY: signoff-1.0
+signoff:
+	@$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-2.0 signoff-3.0
+
+signoff-1.0: $(B)/6_final.gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-2.0 || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and scan stitching, with its checks

@@ -11,11 +11,15 @@ SDC_FILES ?= constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 # database whose outline and pins it keeps
 GRADE_DIR ?=
 FLOORPLAN_FROM ?=
+# A grade's hooks that it shares with another, as input of the stages only; its own hooks source them
+GRADE_SHARED ?=
+# A released database whose pins a block with an outline of its own carries to its edges
+PINS_FROM ?=
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 SIGNOFF ?= signoff
 
-export LANES THREADS BUILD_DIR RTL_FILES SDC_DIR GRADE_DIR FLOORPLAN_FROM
+export LANES THREADS BUILD_DIR RTL_FILES SDC_DIR GRADE_DIR FLOORPLAN_FROM PINS_FROM
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen

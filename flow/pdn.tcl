@@ -12,6 +12,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+grade_hook pdn_grid
 source flow/pdn_grid.tcl
 
 check_supplies
