@@ -71,7 +71,8 @@ layout-figures:
 	    tee $(CHECKS_DIR)/layout_figures_$$corner.log | sed -un '/^figures: /p' || exit 1; \
 	done
 
-# Setup slack by path class (macro read, macro write, ports, logic by unit) at SS on a placed database
+# Setup slack by path class (macro read, macro write, ports, spine to each lane, pipe_en to the clock gates, logic by
+# unit) at SS on a placed database, with the tap register's spread and the SLVT share
 PATHS_ODB ?= $(B)/4_3_place.odb
 path-classes: $(PATHS_ODB)
 	@PATHS_ODB=$(PATHS_ODB) PATHS_OUT=$(basename $(PATHS_ODB))_classes.txt $(OPENROAD) scripts/path_classes.tcl 2>&1 | \

@@ -6,8 +6,14 @@ set out $::env(PATHS_OUT)
 if {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)} {
   set ::clock_tree_built 1
 }
+if {![file readable $odb_file]} {
+  error "cannot read $odb_file"
+}
 open_design $odb_file SS
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  error "no block in $odb_file"
+}
 
 # Read the extracted parasitics of a routed block, or estimate them from the placement
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
@@ -31,43 +37,165 @@ proc unit_of {name} {
   return top
 }
 
+proc instance_of {pin_name} {
+  return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
+# Find the tap register
+set tap_pattern u_basis_gen.g_tap*
+set tap_cells [get_cells -quiet $tap_pattern]
+if {![llength $tap_cells]} {
+  error "no instance matches $tap_pattern"
+}
+set tap_insts [lmap cell $tap_cells {sta::sta_to_db_inst $cell}]
+set unplaced 0
+foreach inst $tap_insts {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  error "$unplaced of the [llength $tap_insts] instances of $tap_pattern are not placed"
+}
+
+# Find the basis generator's registers and each lane
+# Synthesis names the basis generator's output registers after the top's nets (bcast_value,
+# column_value), so they are looked for by those names as well.
+set spine_prefixes {u_basis_gen. bcast_value[ column_value[}
+
+proc in_spine {name} {
+  foreach prefix $::spine_prefixes {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set registers [all_registers -cells]
+set spine_registers {}
+foreach prefix $spine_prefixes {
+  set found 0
+  foreach cell $registers {
+    if {[string equal -length [string length $prefix] $prefix [get_full_name $cell]]} {
+      lappend spine_registers $cell
+      incr found
+    }
+  }
+  if {!$found} {
+    error "no register name begins with $prefix"
+  }
+}
+set lane_cells {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set cells [get_cells -quiet "g_lane\[$lane\].*"]
+  if {![llength $cells]} {
+    error "no instance of lane $lane matches g_lane\[$lane\].*"
+  }
+  lappend lane_cells $cells
+}
+if {[llength [get_cells -quiet "g_lane\[$lanes\].*"]]} {
+  error "the database has a lane $lanes, but LANES is $lanes"
+}
+
+# Find the pipe_en register and the clock gates' enable pins
+# Synthesis names the sequencer's pipe_en register after one of the net's aliases
+# (g_gram[0].u_gram.pipe_en), so it is found by that name wherever it sits.
+set pipe_en_pattern *.pipe_en\$*
+set pipe_en_register [lsearch -all -inline -glob [lmap cell $registers {get_full_name $cell}] $pipe_en_pattern]
+if {![llength $pipe_en_register]} {
+  error "no register matches $pipe_en_pattern"
+} elseif {[llength $pipe_en_register] > 1} {
+  error "[llength $pipe_en_register] registers match $pipe_en_pattern: [join $pipe_en_register {, }]"
+}
+set pipe_en_register [lindex $pipe_en_register 0]
+set enable_pins {}
+set enable_names [dict create]
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
+  if {![string match */CLK [get_full_name $pin]]} {
+    lappend enable_pins $pin
+    dict set enable_names [get_full_name $pin] 1
+  }
+}
+if {![llength $enable_pins]} {
+  error "no clock gate (ICG*) has an enable pin"
+}
+
 # Class each endpoint's worst path
 # A path that starts at a macro's clock pin is a macro read, one that ends at a macro's pin a macro
-# write, and one with a port at either end a port path. Logic paths count under their endpoint's unit.
+# write, and one with a port at either end a port path. Paths from the basis generator to a lane and
+# from the pipe_en register to a clock gate's enable are counted below from their own paths. Logic
+# paths count under their endpoint's unit.
 set classes [dict create]
 set worst_paths [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
-foreach path $paths {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
+
+proc add_path {class path} {
+  global classes worst_paths margin
   set slack [get_property $path slack]
-  set start_port [get_property $start is_port]
-  set end_port [get_property $end is_port]
-  if {[on_macro $start]} {
-    set class "macro_read"
-  } elseif {[on_macro $end]} {
-    set class "macro_write"
-  } elseif {$start_port || $end_port} {
-    set class "ports"
-  } else {
-    set class "logic:[unit_of [get_full_name $end]]"
-  }
   if {![dict exists $classes $class]} {
     dict set classes $class [list 0 0 1e9]
   }
   lassign [dict get $classes $class] count failing worst
-  incr count
+  if {$slack <= $margin} {
+    incr count
+  }
   if {$slack < 0} {
     incr failing
   }
   if {$slack < $worst} {
     set worst $slack
-    dict set worst_paths $class [list [get_full_name $start] [get_full_name $end]]
+    dict set worst_paths $class [list [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
   }
   dict set classes $class [list $count $failing $worst]
 }
+
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
+foreach path $paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  if {[on_macro $start]} {
+    set class "macro_read"
+  } elseif {[on_macro $end]} {
+    set class "macro_write"
+  } elseif {[get_property $start is_port] || [get_property $end is_port]} {
+    set class "ports"
+  } elseif {[in_spine $start_name] && [regexp {^g_lane\[\d+\]\.} $end_name]} {
+    continue
+  } elseif {[instance_of $start_name] eq $pipe_en_register && [dict exists $enable_names $end_name]} {
+    continue
+  } else {
+    set class "logic:[unit_of $end_name]"
+  }
+  add_path $class $path
+}
 if {![llength $paths]} {
   puts "paths: no endpoint within $margin ps of failing"
+}
+
+# Count the spine and pipe_en paths
+# Each endpoint's worst path of the class counts, even where another path to it is worse, so these
+# rows can share endpoints with a logic row. A class is listed even with no endpoint within the
+# margin, and one without a single path fails.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set class_paths [find_timing_paths -path_delay max -from $spine_registers -to [lindex $lane_cells $lane] \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $class_paths]} {
+    error "no timed path from the basis generator to g_lane\[$lane\].*"
+  }
+  foreach path $class_paths {
+    add_path "spine:lane$lane" $path
+  }
+}
+set class_paths [find_timing_paths -path_delay max -from [get_cells $pipe_en_register] -to $enable_pins \
+  -group_path_count 1000000 -endpoint_path_count 1]
+if {![llength $class_paths]} {
+  error "no timed path from $pipe_en_register to a clock gate's enable"
+}
+foreach path $class_paths {
+  add_path "pipe_en" $path
 }
 
 # Table, worst first, then each class's worst path in full
@@ -81,7 +209,6 @@ foreach row $rows {
   puts [format "paths: %-24s %6d endpoints within %g ps, %5d failing, worst %7.1f ps  %s -> %s" \
     $class $count $margin $failing $worst $from $to]
 }
-close $table
 set detail [open [file rootname $out]_paths.txt w]
 foreach row $rows {
   set class [lindex $row 0]
@@ -89,10 +216,26 @@ foreach row $rows {
   puts $detail "## $class"
   set from_object [expr {[string match */* $from] ? [get_pins $from] : [get_ports $from]}]
   set to_object [expr {[string match */* $to] ? [get_pins $to] : [get_ports $to]}]
-  puts $detail [report_checks -path_delay max -from $from_object -to $to_object -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1]
+  utl::redirectStringBegin
+  report_checks -path_delay max -from $from_object -to $to_object -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+  puts $detail [utl::redirectStringEnd]
 }
 close $detail
+
+# Measure the tap register's spread
+set dbu [$block getDbUnitsPerMicron]
+set boxes [lmap inst $tap_insts {$inst getBBox}]
+set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+set spread [format "tap register %s: %d instances in %.2f %.2f %.2f %.2f um, %.2f um wide and %.2f um high" \
+  $tap_pattern [llength $tap_cells] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+  [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] [expr {double($x2 - $x1) / $dbu}] \
+  [expr {double($y2 - $y1) / $dbu}]]
+puts "paths: $spread"
+puts $table $spread
 
 # SLVT share of the logic cells
 set cells 0
@@ -105,5 +248,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts [format "paths: worst %.1f ps over %d endpoints within %g ps; %d cells, %.1f%% SLVT" \
+set share [format "worst %.1f ps over %d endpoints within %g ps; %d cells, %.1f%% SLVT" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [llength $paths] $margin $cells [expr {100.0 * $slvt / $cells}]]
+puts "paths: $share"
+puts $table $share
+close $table
