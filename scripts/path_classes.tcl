@@ -237,6 +237,58 @@ set spread [format "tap register %s: %d instances in %.2f %.2f %.2f %.2f um, %.2
 puts "paths: $spread"
 puts $table $spread
 
+# Measure the spine's nets to each lane
+# Each lane's column nets start at its column_value registers, and the broadcast nets at bcast_value,
+# which reach every lane. The length is the half perimeter of the pins that the register reaches,
+# through any buffers and inverters.
+set column_width 34
+proc reached_box {net} {
+  set box [$net getTermBBox]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || !([string match BUF* $master] || [string match INV* $master])} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lassign [reached_box [$output getNet]] x1 y1 x2 y2
+      lassign $box u1 v1 u2 v2
+      set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+    }
+  }
+  return $box
+}
+set longest [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^column_value\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    set kind "lane[expr {$index / $column_width}] column"
+  } elseif {[regexp {^bcast_value\\?\[[0-9]+\\?\]} [$inst getName]]} {
+    set kind "broadcast"
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [reached_box [$iterm getNet]] x1 y1 x2 y2
+    set length [expr {double($x2 - $x1 + $y2 - $y1) / $dbu}]
+    if {![dict exists $longest $kind] || $length > [dict get $longest $kind]} {
+      dict set longest $kind $length
+    }
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {![dict exists $longest "lane$lane column"]} {
+    error "no column_value register of lane $lane found"
+  }
+}
+if {![dict exists $longest broadcast]} {
+  error "no bcast_value register found"
+}
+foreach kind [lsort [dict keys $longest]] {
+  set line [format "spine nets: %s longest %.1f um" $kind [dict get $longest $kind]]
+  puts "paths: $line"
+  puts $table $line
+}
+
 # SLVT share of the logic cells
 set cells 0
 set slvt 0
