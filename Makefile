@@ -18,10 +18,10 @@ grade_hooks = $(sort $(wildcard $(addsuffix /$(1)*.tcl,$(GRADE_DIR) $(GRADE_SHAR
   congestion picture clock-report ci-flow check-floorplan test-check-floorplan signoff-early clean-flow FORCE
 
 # Continuous integration: model, unit benches, function sign-off, the flow to global placement and its checks,
-# and the same for the 1,000 MHz grade, two at a time
+# and the same for the 1,000 MHz grade and the three-lane derivative, three at a time
 ci:
-	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-jobs
-ci-jobs: model-test unit signoff-function ci-flow ci-grade
+	@$(MAKE) --no-print-directory -j3 --output-sync=target ci-jobs
+ci-jobs: model-test unit signoff-function ci-flow ci-grade ci-lanes3
 
 # C model tests, and each test seen failing on a corrupted input
 model-test:
@@ -441,9 +441,11 @@ checks-3.0:
 	scripts/checks/check_clock_tolerance.sh $(L3)/6_final.odb $(L3)/views build/checks_lanes3/tolerance || status=1; \
 	exit $$status
 
-# CI: the derivative's lock
-ci-lanes3:
+# CI: the derivative's lock, and its flow through global placement and scan stitching with its checks
+ci-lanes3: $(L3)/design.json $(B)/2_4_pins.odb
 	$(SIGNOFF) run signoff/dpd_lanes3.toml --only lock --out build/signoff_lock_lanes3
+	@$(LANES3_MAKE) check-floorplan signoff-early CHECK_ODB=$(L3)/4_2_scan.odb EARLY_ODB=$(L3)/4_2_scan.odb \
+	  EARLY_OUT=build/signoff_early_lanes3
 
 # The derivative's bench must fail on the 1.2 netlist, which reads the 1.2 ID
 test-id-3.0: $(L3)/design.json $(I)/6_final.odb
