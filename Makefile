@@ -417,7 +417,7 @@ $(L3)/design.json: $(L3)/sums/src
 $(addprefix $(L3)/src/,$(L3_PATCHED)): $(L3)/design.json ;
 
 # The derivative's stages, each as lanes3-STAGE; the pin stage reads release 1.0's pins
-LANES3_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes \
+LANES3_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes clock-slews \
   layout-figures route-rule-check
 .PHONY: $(addprefix lanes3-,$(LANES3_STAGES)) lanes3 signoff-3.0 checks-3.0 ci-lanes3 test-id-3.0
 lanes3-synth: $(L3)/design.json

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice, before and during design work, from the requirements and the plan alone, and its
-section on the 1,000 MHz grade once more before that grade's implementation. Each finding below was shown with a
+The plan was reviewed twice, before and during design work, from the requirements and the plan alone. Its section on
+the 1,000 MHz grade was reviewed once more before that grade's implementation, and its section on the three-lane
+derivative once, with the locked limits and the records of the two-lane block. Each finding below was shown with a
 failing case. The table keeps the case, its severity, the fix that the plan now carries and the test or run that covers
 it. A run or test that is not yet written or not yet passing says so in the last column. The grade's review numbers its
 findings from DR-15 again, so DR-15 to DR-18 appear twice: read each with its section.
@@ -226,3 +227,67 @@ Review of the 1,000 MHz grade
      - Synthesis at 1,000 ps gave 11,627.9 um2 and 65,297 logic cells against 11,599.1 um2 and 64,985 (+0.25%), and
        the grade starts at 51.89% in the 850 MHz die (first placement record). The grade's floorplan check runs in
        CI (``make ci-grade``).
+
+Review of the three-lane derivative
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-20
+     - Run in series, the clean-checkout ``make signoff`` of releases 1.0, 1.1, 1.2, 2.0 and 3.0 takes about 80 + 30 +
+       30 + 95 + 95 minutes, about 5.5 hours on a quiet machine. Two detailed routes side by side need about 25 +
+       29 GB, more than the 48 GiB of the build machine, and a route was already stopped for memory in the release
+       2.0 run.
+     - high
+     - The three independent chains (1.0 to 1.2, 2.0, and 3.0) run side by side with at most one detailed route at a
+       time, and the derivative's route memory is measured at its first routed layout.
+     - The release record gives the run's length and the peak memory of each route. Not yet run. The derivative's
+       first routed layout, which measures its route memory, is not yet built either.
+   * - DR-21
+     - The 850 MHz tree stage matches ``axi_clk`` to ``core_clk`` on the placement estimate, which reads the
+       ``core_clk`` tree 25 to 30 ps late at SS. Release 1.0, built that way, tolerated 6.7 ps of late skew at FF, and
+       ``make signoff`` runs the tolerance check only on releases 1.1, 1.2 and 2.0, so a derivative at about 7 ps
+       would pass and then fail hold in a top built to the 15 ps window.
+     - high
+     - The derivative's tree stage takes ``axi_clk`` 20 ps ahead of ``core_clk`` at SS on the estimate, as the grade's
+       does, and the plan states the 15 ps window each way at SS and FF.
+     - The tolerance check among the derivative's own checks (``make checks-3.0``, run by ``make signoff-3.0``), which
+       ``make signoff`` must include. Not yet run.
+   * - DR-22
+     - The top's ``LANES`` defaulted to 2 and synthesis set 3 only on its command line. The sign-off's bench can't
+       override a parameter, so with only the version field patched the bench, coverage and mutants would run two
+       lanes, the throughput goal would read 71,709 x 2 and pass on the wrong design, and ``rtl`` would compare a
+       three-lane netlist with two-lane RTL.
+     - medium
+     - The derivative's patches also set the ``LANES`` default to 3 in the patched copy, which synthesis, the bench
+       and the proofs read.
+     - The derivative's workload prints ``gram_lanes 3``, read from ``LANES``, on the RTL and on the routed netlist.
+       On the RTL it does (``signoff run signoff/dpd_lanes3.toml --only lock,design,bench``, first placement record of
+       the derivative). The routed netlist is run by the sign-off's ``gatesim`` on the first routed layout.
+   * - DR-23
+     - The pin script fixes the order of the stream, coefficient and clock groups only. The pin placer orders the 106
+       ``s_axi_*`` pins and the scan pins, so on a 207 um south edge and another netlist their order would differ
+       from release 1.0's and the frozen ``pin_order`` check would fail.
+     - medium
+     - The derivative places each edge's pins in release 1.0's order at the same fractions of the new edge, on the
+       pin layer's tracks.
+     - The derivative's sign-off ``frozen`` check of ``ports`` and ``pin_order`` against the release 1.0 layout. Not
+       yet run. The pin stage checks each edge's order itself and stops on a difference. At the derivative's first
+       floorplan it placed 102, 44 and 143 pins on the west, east and south edges in release 1.0's order, at most
+       0.024 um from their fractions (first synthesis, floorplan and placement record of the derivative).
+   * - DR-24
+     - The plan gave about 47,800 Gram cycles at three lanes, which is 93 passes of 512 cycles. The locked bench
+       accepts only 94 to 96 passes, so the estimate would be read as a failure.
+     - low
+     - The plan gives about 48,160 cycles (94 passes and the conversion), about 144,500 lane-cycles against 150,000.
+     - The derivative's workload run and the throughput goal of its sign-off (``gram_lane_cycles`` at most 150,000).
+       The workload on the RTL gives 48,161 Gram cycles, 94 passes and the conversion, at three lanes: 144,483
+       lane-cycles (first placement record of the derivative). The goal is judged by the sign-off of the first routed
+       layout.

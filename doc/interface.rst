@@ -81,36 +81,53 @@ Ports
 
 In ``tdata``, bits 15:0 are I and bits 31:16 are Q, each two's complement with 15 fractional bits.
 
-Grades
-~~~~~~
+Releases
+~~~~~~~~
 
-The block comes in two grades with the same ports, pins and function. They differ in their clocks and in the ``ID``
-value.
+The block comes in two grades and a three-lane derivative, all with the same ports and function. The two grades share
+their pins, outline and lane count and differ in their clocks and in the ``ID`` value. The derivative, release 3.0, runs
+at 850 MHz with three Gram lanes where the grades have two, in an outline of its own. Its ports lie on the same edges
+and in the same order along each edge as in release 1.0, each at the same fraction of its edge, so that only the
+footprint and the pin positions change. Release 3.0 is in implementation and not yet released.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade
+   * - Part
      - Releases
      - ``core_clk``
      - ``axi_clk``
      - Scan clock
+     - ``LANES``
+     - Outline
      - ``ID``
-   * - 850 MHz
+   * - 850 MHz grade
      - 1.0, 1.1, 1.2
      - 1,176 ps
      - 2,352 ps
      - 5,000 ps
+     - 2
+     - 196.56 x 124.20 um
      - 0x44504401, 0x44504401, 0x44504421
-   * - 1,000 MHz
+   * - 1,000 MHz grade
      - 2.0
      - 1,000 ps
      - 2,000 ps
      - 5,000 ps
+     - 2
+     - 196.56 x 124.20 um
      - 0x44504402
+   * - three-lane derivative
+     - 3.0, in implementation
+     - 1,176 ps
+     - 2,352 ps
+     - 5,000 ps
+     - 3
+     - 206.55 x 130.68 um
+     - 0x44504403
 
-The port delays are the same in picoseconds in both grades, so the 1,000 MHz grade leaves less of each period to the
-block. The integration notes give the port timing of each grade's views.
+The port delays are the same in picoseconds in every part, so the 1,000 MHz grade leaves less of each period to the
+block. The integration notes give the port timing of each released part's views.
 
 Streams
 -------
@@ -156,12 +173,12 @@ ignore writes. ``wstrb`` selects the bytes that a write changes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44504421 (0x44504402 in release 2.0)
+     - 0x44504421 (0x44504402 in release 2.0, 0x44504403 in release 3.0)
      - 31:8 block identifier (0x445044, "DPD" in ASCII), 7:4 release minor number, 3:0 release major number
    * - 0x004
      - ``LANES``
      - RO
-     - ``LANES``
+     - ``LANES`` (2, or 3 in release 3.0)
      - 2:0 number of Gram lanes
    * - 0x008
      - ``CTRL``
@@ -255,6 +272,8 @@ layout and left the register untouched, so software cannot tell those two apart 
      - 0x44504421
    * - 2.0, the 1,000 MHz grade
      - 0x44504402
+   * - 3.0, the three-lane derivative (in implementation)
+     - 0x44504403
 
 The major number stays in bits 3:0 because 1.0 already read 1 there. With the minor number in bits 7:4, the value of
 1.2 differs from 0x44504401 in a single bit that turns on (bit 5). That bit costs one gate in a layout ECO, whereas a
@@ -262,6 +281,10 @@ major number in bits 7:4 (0x12) would also have to clear bit 0, whose read logic
 
 Release 2.0 is the 1,000 MHz grade: the function of release 1.2 implemented again from synthesis, so its version field
 is written in the RTL and reads major number 2, minor number 0.
+
+Release 3.0 is the three-lane derivative, the function of release 1.2 at three lanes, also implemented again from
+synthesis. Its version field is written in the RTL as well and reads major number 3, minor number 0. Software can
+tell it from the grades by this field or by ``LANES``.
 
 Readback window
 ~~~~~~~~~~~~~~~

@@ -712,3 +712,193 @@ Estimates
    * - static drop
      - about 1.6% a rail against 2.5%
      - 1.35% at 850 MHz, scaled as the power
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is the same block with the lane count that the specification planned, three, for an SoC
+that must adapt its predistorters faster. It is to be released as 3.0. The frozen RTL is implemented again from
+synthesis at ``LANES`` = 3 and 850 MHz, against the specification's limits, in an outline of its own. Its level is
+still ``dpd``, built in a folder of its own under the sign-off configuration ``dpd_lanes3``, and the 850 MHz releases
+and the 1,000 MHz grade keep building as released. Everything else in this plan stands: the clocks, corners, derates
+and margins, the port delays, scan shift at 200 MHz, the top's M7 tracks, the supply grid and the limits on slew,
+SLVT share and drop.
+
+Three lanes need 94 passes of 512 cycles (Passes), so the Gram phase takes about 48,160 cycles with the conversion of
+the last pass, against 71,709 at two lanes. That is about 144,500 lane-cycles against the limit of 150,000. The solve
+does not depend on the lane count and stays at about 31,400 cycles (31,423 in release 1.0).
+
+The derivative carries the function of release 1.2 with the version field 0x44504403. As in the grade, the field is
+patched into a copy of the frozen RTL together with the expected values of the testbench and the X-propagation bench.
+The same patches set the default of ``LANES`` in the top to 3. Synthesis alone could take the parameter from its
+command line, but the sign-off's bench can't override a parameter, and its ``rtl`` and ``equiv`` checks read the
+design's own RTL. With a default of 2 the bench, coverage and mutants would run two lanes and the proofs would compare
+a three-lane netlist with two-lane RTL. With the default changed, synthesis, the bench, coverage, mutants and the
+proofs all see three lanes, ``LANES`` reads 3 and the workload's ``gram_lanes`` figure is 3.
+
+Main sizes
+~~~~~~~~~~
+
+The floorplan script is the 850 MHz one, and it sizes the outline from the derivative's own synthesis at 52% starting
+utilization and 1.6:1. The figures below come from the derivative's first synthesis and floorplan (run record
+"Three-lane derivative: first synthesis, floorplan and placement"), which fix the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - logic cells at synthesis
+     - 74,186, with 9,379 flip-flops
+     - buffers (4,155) and ties (345) aside, as the sign-off counts them. The first synthesis record had 74,131 at
+       three lanes and 64,985 at two.
+   * - cell and macro area at synthesis
+     - 12,834.4 um2
+     - 12,820 um2 in the first synthesis record and 11,599 um2 at two lanes. One lane costs about 9,150 cells,
+       800 flip-flops and 1,220 um2.
+   * - area after the scan swap
+     - 10,766.0 um2 of cells and 2,809.0 um2 of macros
+     - the floorplan's input
+   * - core
+     - 204.39 x 128.52 um (476 rows)
+     - 13,575.0 um2 over 0.52 at 1.6:1, with the height in whole rows as at two lanes. The block starts at 51.68%
+       with an aspect of 1.59.
+   * - die
+     - 206.55 x 130.68 um (26,991.95 um2)
+     - the core with 1.08 um on each side, 10.6% more than release 1.0's 24,412.8 um2
+   * - west strip
+     - 38.83 um
+     - 19% of the width, as at two lanes
+   * - macro row
+     - 116.24 um of macros and channels, 12.33 um between groups
+     - the two-lane row, whose groups stand 10.31 um apart in release 1.0's narrower core
+   * - M7 tracks owned by the top
+     - 1,076 of 3,227
+     - every third track across the block
+   * - supply via stacks through M7
+     - 5,940
+     - on the 2,151 free M7 tracks, one every 1.92 um along each M6/M8 strap pair and every 0.64 um over the
+       macros, as at two lanes (5,473 in release 1.0)
+   * - M9 straps
+     - 11 VSS and VDD pairs, 1.6 um wide, 19.788 um pitch
+     - the fewest pairs that keep the pitch at or under release 1.0's 20.88 um, on a 4 nm grid. The outermost pairs
+       lie 0.60 um and 1.11 um inside the core's west and east edges, and the east pair, at x = 199.56 um, lies over
+       ``u_gram4``.
+   * - pins
+     - the 289 ports of release 1.0, 102 on the west, 44 on the east and 143 on the south edge
+     - each at the same fraction of its edge as in release 1.0, on the nearest track of its layer (at most 0.024 um
+       off)
+   * - tap register
+     - 1,024 flip-flops in a fixed array of 27.86 x 28.08 um, at x = 56.27 to 84.13 um and y = 44.28 to 72.36 um
+     - 20 flops a row over 52 rows, every other row, centred below the capture macros and 15 um under their bottom
+       edge
+
+Floorplan
+~~~~~~~~~
+
+The two-lane floorplan stands, with the third lane added. The macro row runs along the north edge with the capture
+pairs in the west and the Gram pairs in the east. The stream front end takes the west strip, and the basis generator
+and the tap register sit in the middle below the capture macros. The converter and the solver are in the east next to
+the coefficient pins, and the AXI4-Lite slave, the register block and the sequencer at the south centre. The third
+lane brings a third column select at the tap register, a third accumulator pair and a third set of shadow registers in
+the converter.
+
+The tap register is placed as a fixed array before global placement, by bit. The 32 taps of one bit sit together, next
+to those of the following bit, so that the bit's shift from tap to tap and its four one-hot selects (three lanes and
+the broadcast) stay local. Flops take every other row, and the rows between them are left for those selects. At two
+lanes the placer spread the tap register over 87 um of width against the 27 um planned, and a fence region is no
+remedy, because the global placer's fence regions diverge on this block (``GPL-0307``). The lanes and their column
+selects are placed freely around the array. The lanes should come to sit on both sides of it, so that the farthest
+lane's column and broadcast nets are no longer than lane 1's at two lanes, and the spine classes of the placed path
+report show whether they do.
+
+The 850 MHz pin script fixes the order of the stream, coefficient and clock groups only, and leaves the AXI4-Lite and
+scan pins to the pin placer, which would order them differently on longer edges and another netlist. The derivative's
+pin stage therefore carries the pins of release 1.0 to the new edges. Each pin keeps its edge and its fraction of that
+edge's length and moves to the nearest track of its layer. The stage stops if an edge's order differs from release
+1.0's or two pins share a track, and the sign-off holds the ports and their order against release 1.0's layout.
+
+The grid is the two-lane grid, with the M9 pairs counted and spaced for the new width. The outermost pairs again lie
+just inside the west and east core edges, so that ``u_gram4`` has a pair over it, which a fixed 20.88 um pitch would
+not give.
+
+Budget
+~~~~~~
+
+Register-to-register paths keep the 850 MHz budget of 1,025 ps of nominal delay (Timing budget). The third lane
+lengthens two kinds of path that the two-lane plan did not budget apart.
+
+A spine path runs from a lane's column register or the broadcast register beside the tap register (``column_value``,
+``bcast_value``) into the lane's operand registers, with no logic between. Less the launching flop's clock-to-output,
+83 ps for ``SDFHx1`` at SS with an 80 ps clock slew (Clock tree), it leaves about 940 ps for the wire and its repeaters
+to the farthest lane. A buffered net over the 40 um or so between the spine and a lane should need a small part of
+that, so a spine path near failing points to a net left unbuffered or detoured rather than to a short budget.
+
+``pipe_en`` is one register in the sequencer. It drives the enables of the clock gates and the qualifying logic of each
+hand-off (Pipeline enable). The third lane's 800 or so registers sit below three more gates, two in the lane and one
+for its shadow registers in the converter, so the net itself gains three loads and the registers load the clock tree.
+A gate must see its enable before the clock edge reaches the gate, and its clock leads its registers' clock by the
+delay of the branch below it. The path therefore has 1,025 ps less the sequencer flop's clock-to-output, the gate's
+setup and that lead. The lead does not show with the ideal clocks of placement, so the ``pipe_en`` class is read again
+with propagated clocks on the tree's database.
+
+Placement is judged by path class before the tree is built, with these classes: macro reads, macro writes, the spine
+to each lane, ``pipe_en`` to the clock gates, logic by unit, and ports (``make lanes3-path-classes``, which also
+measures the tap register's spread). The run goes on to the tree only when no class misses by more than about 5% of
+the period (59 ps).
+
+The tree gains about 800 sinks and must meet the 80 ps clock-path slew at SS in the tree stage itself, so that the ECO
+stage has no clock driver to swap for slew. On the 1,000 MHz grade, extraction read single clock nets up to 15.5 ps
+above the tree stage's estimate (first placement record of the derivative). The derivative's tree stage therefore
+holds every clock net to 60 ps on the placement estimate, which leaves 20 ps for that difference. A net over it first
+gets its driver's SLVT twin, which keeps the footprint and the pins. A net that stays over it has its loads split in
+two halves by position, each under a clock buffer at its centroid, and the stage fails if a net is still over. The
+port-driven ``core_clk`` net is left to extraction. The ECO stage keeps the grade's swap above 76 ps, which should then
+find nothing.
+
+The block must tolerate at least 15 ps of skew between its clock pins each way at SS and FF, as releases 1.1 to 2.0
+do. The 850 MHz tree stage matches ``axi_clk`` to ``core_clk`` on the placement estimate, which reads the ``core_clk``
+tree 25 to 30 ps late at SS, and release 1.0, built that way, tolerated only 6.7 ps of late skew at FF. The
+derivative's tree stage takes ``axi_clk`` 20 ps ahead of ``core_clk`` at SS on the estimate, and at or ahead of it at
+FF, as the grade's does. The grade's third layout tolerated 27.8 ps late and 31.2 ps early at FF (release 2.0 record).
+The tolerance check runs among the derivative's own checks (``make checks-3.0``).
+
+Estimates
+~~~~~~~~~
+
+These are plan estimates. None of them has been measured on the derivative yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - Derivation
+   * - placed cells
+     - about 82,000
+     - release 1.0 placed 9% more cells than it synthesized (70,980 against 64,985), and the tree gains about 800
+       sinks. The ceiling is 100,000.
+   * - utilization
+     - about 55% after the hold buffers and repair
+     - from 51.68% at the start, as at two lanes (54.1% in release 1.0)
+   * - power at TT on the workload
+     - about 85 mW
+     - 79.8 mW in release 1.0, with the logic and clock power of one more lane, about 5 mW
+   * - static drop
+     - near 1.5% a rail against 2.5%
+     - 1.35% in release 1.0, scaled as the power
+   * - detailed route memory
+     - about 29 GB
+     - 25.2 GB at two lanes (sign-off record of the clean checkout), scaled with the cells at synthesis (14% more)
+   * - release run
+     - about 4 hours
+     - three chains side by side, against about 5.5 hours for 1.0 (80 min), 1.1 and 1.2 (30 min each), 2.0 and 3.0
+       (95 min each) in series
+
+``make signoff`` rebuilds and signs off every released configuration and the derivative from a clean checkout. Two
+detailed routes side by side would need about 54 GB, more than the 48 GiB of the build machine, so the three
+independent chains (1.0 to 1.2, 2.0, and 3.0) run side by side, and the route stage holds a lock file
+(``build/route.lock``) so that at most one detailed route runs at a time. The derivative's route memory is measured at
+its first routed layout, before the release run relies on it, and the release record gives the run's length and the
+peak memory of each route.

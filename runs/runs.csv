@@ -22,3 +22,5 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-25-grade-first-route,2026-12-25,f7cbfb1,2,signoff,13.5,0.0,3.4,0,0,23724.6,54.9,72986,1000 MHz grade first routed layout; SIGNOFF PASS 29; own checks failed: clock-tree slew 81.1 ps; axi_clk 34.8 ps behind core_clk at SS; FF late skew tolerance 3.4 ps
 2026-12-25-release-2.0,2026-12-25,127a2e8,2,signoff,13.3,0.0,6.6,0,0,23724.6,54.9,72976,clean checkout make signoff: 1.0 PASS 29 (DEF equal to release); 1.1 PASS 30; 1.2 PASS 30; grade second layout 29 passed and record missing then PASS 29 with --record; grade own checks pass but FF late skew tolerance 12.4 ps of 15
 2026-12-25-release-2.0-third-layout,2026-12-25,52959e0,2,signoff,13.6,0.0,5.6,0,0,23724.6,54.9,73007,1000 MHz grade third layout (tree stage of 2c8fcc1) rebuilt in the clean checkout; SIGNOFF PASS 29 with --record; every own check passed; FF skew tolerance 27.8 ps late and 31.2 ps early; --release PASS 30
+2026-12-25-lanes3-first-placement,2026-12-25,72700cd,3,place,53.7,0.0,,,,26268.2,51.7,76569,three-lane derivative; own outline 206.55 x 130.68 um (26991.95 um2); tap register as a fixed array 27.86 x 28.08 um; ideal clocks at SS func; no SLVT; spine and pipe_en classes over 700 ps
+2026-12-25-lanes3-first-placement-grt,2026-12-25,7e81e2c,3,grt,0.3,0.0,14.9,0,,26268.2,53.7,80109,three-lane derivative; global route estimate SS and FF; hold is FF; six clock drivers to SLVT and three clock nets split in the tree stage; went on to detailed routing
