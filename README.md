@@ -6,7 +6,8 @@ half-band decimation, builds a 32-term two-dimensional memory-polynomial basis, 
 `LANES` complex multiply-accumulate lanes, solves the loaded normal equations by Cholesky factorization in FP32 and
 sends 32 complex coefficients out on a valid/ready port. It is one flat block, `dpd`, on ASAP7 at 850 MHz, with nine
 SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is implemented again from synthesis in
-the same die and with the same pins (`make grade`).
+the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is in implementation at
+850 MHz in an outline of its own with release 1.0's ports on the same edges in the same order (`make lanes3`).
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -248,7 +249,12 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make ci-grade` | the grade's `lock`, its flow through global placement and scan stitching, its floorplan check and `signoff run --early` |
 | `make test-id-1.2` | the grade configuration's `gatesim` on the 1.2 netlist, which must fail on the `ID` read |
 | `make route-rule-check RULE_ODB=ODB RULE_OUT=DIR` | the detailed router's rule check (`drt::check_drc`) over a whole routed layout, by rule and layer, as a record (`scripts/route_rule_check.tcl`) |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks on release 1.0, then the same for the 1.1 ECO (`make signoff-1.1`), the 1.2 ECO (`make signoff-1.2`) and the 1,000 MHz grade (`make signoff-2.0`); the checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make lanes3-synth`, `make lanes3-place`, ... `make lanes3-views` | release 3.0, the three-lane derivative: each flow stage run in `build/dpd_lanes3` at `LANES` = 3 with the patches of `patches/3.0` applied to copies of the sources (version field and the top's `LANES` default), the 850 MHz constraints, an outline sized from its own synthesis, release 1.0's pins carried to the new edges (`PINS_FROM`) and the hooks of `flow/lanes3` (M9 pairs for the width, the tap register as a fixed array, clock slew and `axi_clk` lead in the tree stage); `make lanes3` builds the GDS and views |
+| `make lanes3-path-classes`, `make lanes3-congestion`, `make lanes3-picture`, `make lanes3-clock-slews` | the derivative's path classes, congestion map, layout picture (`runs/layout_routed_lanes3.png`) and clock net slews at the tree stage against extraction |
+| `make signoff-3.0` / `make checks-3.0` | `signoff run signoff/dpd_lanes3.toml` on the derivative's layout, then every own check on it (the X-propagation run on the patched RTL and bench) and the skew tolerance check |
+| `make ci-lanes3` | the derivative's `lock`, its flow through global placement and scan stitching, its floorplan check and `signoff run --early` |
+| `make test-id-3.0` | the derivative configuration's `gatesim` on the 1.2 netlist, which must fail on the `ID` read |
+| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks, in three chains side by side: release 1.0, then the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the 1,000 MHz grade (`make signoff-2.0`); the three-lane derivative (`make signoff-3.0`). The route stage holds `build/route.lock`, so one detailed route runs at a time. The checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The ECO stages run these scripts, which can also be called alone:
 
@@ -264,4 +270,5 @@ The ECO stages run these scripts, which can also be called alone:
 | `tests/frozen/run.sh` | `run.sh CONFIG VARIABLE BUILD WORK`: the configuration's frozen check on a copy of `BUILD/6_final.odb` with one cell moved, given as `-D VARIABLE=WORK`, which must fail |
 | `tests/id/run.sh` | `run.sh WORK [CONFIG VARIABLE=BUILD]`: `gatesim` of CONFIG (`signoff/dpd_id.toml`) on the earlier layout given as `-D VARIABLE=BUILD` (`id=build/dpd_eco`, the 1.1 netlist), which must fail on the `ID` read |
 | `scripts/patched_design.py` | `patched_design.py FOLDER PATCHES DESIGN_OUT [SDC]`: applies a release's patches to copies in `FOLDER/src` and writes a design file that names them, with a grade's periods and constraints taken from its functional SDC |
-| `scripts/path_classes.tcl` | `PATHS_ODB=ODB PATHS_OUT=TABLE [PATHS_SPEF=SPEF PATHS_PROPAGATED=1 PATHS_MARGIN=PS] openroad scripts/path_classes.tcl`: worst setup slack at SS by class (macro read, macro write, ports, logic by unit), on the placement estimate or a routed block's SPEF, with the SLVT share |
+| `scripts/clock_net_slews.tcl`, `scripts/compare_slews.py` | `SLEWS_ODB=ODB SLEWS_OUT=LIST [SLEWS_SPEF=SPEF] openroad scripts/clock_net_slews.tcl`: each clock net's worst pin slew at SS on the placement estimate or a SPEF; `compare_slews.py ESTIMATE EXTRACTED [FLOOR_PS]` compares two such lists net by net |
+| `scripts/path_classes.tcl` | `PATHS_ODB=ODB PATHS_OUT=TABLE [PATHS_SPEF=SPEF PATHS_PROPAGATED=1 PATHS_MARGIN=PS] openroad scripts/path_classes.tcl`: worst setup slack at SS by class (macro read, macro write, ports, spine to each lane, `pipe_en` to the clock gates, logic by unit), on the placement estimate or a routed block's SPEF, with the tap register's spread and the SLVT share |
