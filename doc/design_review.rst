@@ -248,8 +248,10 @@ Review of the three-lane derivative
      - high
      - The three independent chains (1.0 to 1.2, 2.0, and 3.0) run side by side with at most one detailed route at a
        time, and the derivative's route memory is measured at its first routed layout.
-     - The release record gives the run's length and the peak memory of each route. Not yet run. The derivative's
-       first routed layout, which measures its route memory, is not yet built either.
+     - The release record gives the run's length and the peak memory of each route. The release run is not yet run.
+       ``make signoff`` runs the three chains side by side, and the route stage holds a lock file so that one detailed
+       route runs at a time. The derivative's first detailed route peaked at 27,094.75 MB by the router's report and
+       26.5 GiB of resident memory (first routed layout record of the derivative).
    * - DR-21
      - The 850 MHz tree stage matches ``axi_clk`` to ``core_clk`` on the placement estimate, which reads the
        ``core_clk`` tree 25 to 30 ps late at SS. Release 1.0, built that way, tolerated 6.7 ps of late skew at FF, and
@@ -258,8 +260,9 @@ Review of the three-lane derivative
      - high
      - The derivative's tree stage takes ``axi_clk`` 20 ps ahead of ``core_clk`` at SS on the estimate, as the grade's
        does, and the plan states the 15 ps window each way at SS and FF.
-     - The tolerance check among the derivative's own checks (``make checks-3.0``, run by ``make signoff-3.0``), which
-       ``make signoff`` must include. Not yet run.
+     - The tolerance check among the derivative's own checks (``make checks-3.0``, run by ``make signoff-3.0``, which
+       ``make signoff`` runs). On the first routed layout it passed: ``axi_clk`` may arrive 50.3 ps late or 29.8 ps
+       early at FF and 104.4 or 72.8 ps at SS (first routed layout record of the derivative).
    * - DR-22
      - The top's ``LANES`` defaulted to 2 and synthesis set 3 only on its command line. The sign-off's bench can't
        override a parameter, so with only the version field patched the bench, coverage and mutants would run two
@@ -270,7 +273,8 @@ Review of the three-lane derivative
        and the proofs read.
      - The derivative's workload prints ``gram_lanes 3``, read from ``LANES``, on the RTL and on the routed netlist.
        On the RTL it does (``signoff run signoff/dpd_lanes3.toml --only lock,design,bench``, first placement record of
-       the derivative). The routed netlist is run by the sign-off's ``gatesim`` on the first routed layout.
+       the derivative), and on the routed netlist, whose ``gatesim`` passed 20 of 20 with the workload printing
+       ``gram_lanes 3`` and 48,161 Gram cycles (first routed layout record of the derivative).
    * - DR-23
      - The pin script fixes the order of the stream, coefficient and clock groups only. The pin placer orders the 106
        ``s_axi_*`` pins and the scan pins, so on a 207 um south edge and another netlist their order would differ
@@ -278,8 +282,8 @@ Review of the three-lane derivative
      - medium
      - The derivative places each edge's pins in release 1.0's order at the same fractions of the new edge, on the
        pin layer's tracks.
-     - The derivative's sign-off ``frozen`` check of ``ports`` and ``pin_order`` against the release 1.0 layout. Not
-       yet run. The pin stage checks each edge's order itself and stops on a difference. At the derivative's first
+     - The derivative's sign-off ``frozen`` check of ``ports`` and ``pin_order`` against the release 1.0 layout. It
+       passed on the first routed layout with 0 changes of either (first routed layout record). The pin stage checks each edge's order itself and stops on a difference. At the derivative's first
        floorplan it placed 102, 44 and 143 pins on the west, east and south edges in release 1.0's order, at most
        0.024 um from their fractions (first synthesis, floorplan and placement record of the derivative).
    * - DR-24
@@ -289,5 +293,5 @@ Review of the three-lane derivative
      - The plan gives about 48,160 cycles (94 passes and the conversion), about 144,500 lane-cycles against 150,000.
      - The derivative's workload run and the throughput goal of its sign-off (``gram_lane_cycles`` at most 150,000).
        The workload on the RTL gives 48,161 Gram cycles, 94 passes and the conversion, at three lanes: 144,483
-       lane-cycles (first placement record of the derivative). The goal is judged by the sign-off of the first routed
-       layout.
+       lane-cycles (first placement record of the derivative). The sign-off's ``goals`` check passed on the first
+       routed layout, ``gram_lane_cycles`` 144,483 against 150,000.

@@ -24,3 +24,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-25-release-2.0-third-layout,2026-12-25,52959e0,2,signoff,13.6,0.0,5.6,0,0,23724.6,54.9,73007,1000 MHz grade third layout (tree stage of 2c8fcc1) rebuilt in the clean checkout; SIGNOFF PASS 29 with --record; every own check passed; FF skew tolerance 27.8 ps late and 31.2 ps early; --release PASS 30
 2026-12-25-lanes3-first-placement,2026-12-25,72700cd,3,place,53.7,0.0,,,,26268.2,51.7,76569,three-lane derivative; own outline 206.55 x 130.68 um (26991.95 um2); tap register as a fixed array 27.86 x 28.08 um; ideal clocks at SS func; no SLVT; spine and pipe_en classes over 700 ps
 2026-12-25-lanes3-first-placement-grt,2026-12-25,7e81e2c,3,grt,0.3,0.0,14.9,0,,26268.2,53.7,80109,three-lane derivative; global route estimate SS and FF; hold is FF; six clock drivers to SLVT and three clock nets split in the tree stage; went on to detailed routing
+2026-12-25-lanes3-first-route,2026-12-25,227388f,3,signoff,37.1,0.0,5.5,0,0,26268.2,53.7,80109,three-lane derivative first routed layout; SIGNOFF FAIL 29 passed and record failed (no row yet); every own check passed; ECO stage swapped one clock driver (83.0 ps); clock slew 79.4 ps; core_clk skew 50.7 ps SS; FF skew tolerance 50.3 ps late and 29.8 ps early; route peak 27.1 GB

@@ -80,6 +80,37 @@ column repeats the table above.
 | Views read by a top | within 8 ps of flat timing | +6.9 ps worst (SS setup) | +7.3 ps |
 | Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.8 mW: 7.2, 9.6, 9.2, 53.7, 1.2 |
 
+### Three-lane derivative
+
+![Routed three-lane derivative](runs/layout_routed_lanes3.png)
+
+The derivative's first routed layout without its supply grid (`make lanes3-picture`).
+
+Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own, and it is open: it has reached its first
+routed layout and first sign-off run, and no closure round has been made. Figures of that layout
+(`runs/2026-12-25-lanes3-first-route.rst`, commits 7e81e2c and 227388f) and of its first placement
+(`runs/2026-12-25-lanes3-first-placement.rst`), with `signoff run signoff/dpd_lanes3.toml` and `make checks-3.0`:
+
+| Target | Specification | Three-lane derivative | 850 MHz (1.2) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL: 29 passed, `record` failed (no row for the derivative yet) | PASS |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.1 ps worst over func and shift, SS, TT and FF | +41.5 ps |
+| Hold at SS and FF | >= 0 | +5.5 ps (FF), +6.2 ps (SS) | +7.5 ps |
+| Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
+| Cells | ceiling 100,000 | 74,186 logic cells at synthesis (first synthesis record: 74,131), 80,109 placed | 64,985, 70,980 |
+| Outline | 1.6:1 at 52% starting utilization, sized from its own synthesis | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.7% routed | 24,412.8 um2 |
+| Ports and pin order | release 1.0's, on the same edges in the same order | `frozen` ports and pin_order: 0 changes; each pin at its release 1.0 fraction of the edge | release 1.0 |
+| Tap register | compact beside the column selects, about 27 um | a fixed array of 27.86 x 28.08 um | 86.9 um wide |
+| SLVT share | <= 35% | 0.02% | 0.00% |
+| Clock-tree slew | <= 80 ps, met by the tree stage alone | 79.4 ps SS, 76.2 TT, 77.9 FF, after one SLVT swap by the ECO stage (83.0 ps before) | 70.8 ps |
+| `core_clk` skew at the registers | aim under 50 ps at SS | 50.7 ps SS, 31.6 ps FF | 43.7, 34.7 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 50.3 ps late and 29.8 ps early at FF, 104.4 and 72.8 ps at SS | 20.3 and 27.4 ps at FF |
+| Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | the same |
+| Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.35% |
+| Views read by a top | within 8 ps of flat timing | +7.1 ps worst (SS setup) | +7.3 ps |
+| Power at TT, workload | | 81.6 mW: clock 7.5, sequential 10.6, combinational 9.8, macros 53.7 | 79.8 mW |
+| Detailed route | one at a time in 48 GiB | 45 min 51 s, peak 27.1 GB (router), 26.5 GiB resident | 25.2 GB |
+
 ## Release
 
 Release 2.0, the 1,000 MHz grade, is commit 52959e0, recorded in `runs/2026-12-25-release-2.0.rst`. In a clean
@@ -182,9 +213,10 @@ views and integration notes, and its sign-off (SIGNOFF PASS, and PASS with `--re
 flow's own repair: 0.87% SLVT and no macro-path, tap-register, spine or macro-placement change was needed. The grade's
 tree stage takes `axi_clk` 20 ps ahead of `core_clk` on the placement estimate, which reads the `core_clk` tree 25 to
 30 ps late, and its ECO stage holds clock nets under 76 ps by SLVT swaps. The 850 MHz stages read none of the grade's
-files, and release 1.0 rebuilt byte for byte equal. CI (`make ci`) runs the grade's `lock`, its flow through global placement, its floorplan check and its
-early sign-off beside the 850 MHz ones, two jobs at a time: `.ci/run` on a fresh clone with an empty home folder took
-13 min 36 s on this machine.
+files, and release 1.0 rebuilt byte for byte equal. CI (`make ci`) runs the grade's `lock`, its flow through global
+placement, its floorplan check and its early sign-off beside the 850 MHz ones, and since 3.0 the same for the
+three-lane derivative, three jobs at a time: `.ci/run` on a fresh clone at commit 6c90625 with an empty home folder
+took 14 min 52 s on this machine.
 
 Open at 2.0:
 
@@ -197,6 +229,27 @@ Open at 2.0:
   1.0, 1.1 and 1.2 layouts, every one examined a false marker at the checker's tile edges, which the sign-off's
   routing check rejects by checking at three tile sizes (release 2.0 record). The grade's second layout has 961 of the
   same kind, all at tile edges; those were counted, not examined one by one.
+
+Done for 3.0 (the three-lane derivative, first part): its locked limits, `ID` and `LANES` patches (`patches/3.0`),
+its configuration with release 1.0's ports and pin order frozen, its stages in `build/dpd_lanes3` (`make
+lanes3-STAGE`) with its hooks in `flow/lanes3`, its plan section, review rows DR-20 to DR-24, and the records of its
+first placement and first routed layout. The outline is fixed at 206.55 x 130.68 um (26,991.95 um2), and its die area
+is not yet a goal of the derivative's limits. With the new scripts, release 1.0 rebuilt from an empty build folder to
+its placed database, and the grade from synthesis to its placed database, byte for byte equal to the release 2.0
+build's.
+
+Open at 3.0:
+
+- The derivative is not signed off: its first sign-off failed only `record`, which has no row for it yet.
+- The tree stage holds clock nets to 60 ps on the placement estimate, and one net that read 60.0 ps there reached
+  83.0 ps on extraction, so the ECO stage still swapped one clock driver. The 20 ps margin, set from the grade's
+  15.5 ps, is too small.
+- `core_clk` skew at the registers is 50.7 ps at SS against the 50 ps aimed at.
+- The tap register is a fixed array because the placer's fence regions diverge here (GPL-0307). The broadcast nets
+  are 11 um longer than at two lanes, while the farthest lane's column nets are as long as lane 1's were.
+- `make signoff` now runs the derivative as a third chain beside 1.0 to 1.2 and 2.0, with one detailed route at a
+  time; that run has not been made, so its length and peak memory are not known.
+- The router's rule check over the whole derivative layout was not run.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
 failing test.
