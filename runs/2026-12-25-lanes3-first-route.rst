@@ -95,6 +95,15 @@ a top reading them, and the skew tolerance between the clock pins.
      - 0, pass, pass
      - 0, pass, pass
 
+Router rule check
+-----------------
+
+``make lanes3-route-rule-check`` reports 765 markers of the same five rules as on the earlier layouts, on M1 to M5:
+``Lef58EolKeepOut`` 510, ``Metal Spacing`` 137, ``Corner Spacing`` 53, ``Lef58SpacingEndOfLine`` 43 and ``Min Width``
+22. All 765 have an edge within 100 nm of an edge of the checker's 3.99 um tiles, 672 within 30 nm (the markers'
+coordinates taken modulo 3.99 um), as on the two-lane layouts, and the sign-off's ``routing`` check, which keeps only
+markers that show at three tile sizes, passed. The markers were not examined one by one.
+
 What failed or stays open
 -------------------------
 
@@ -102,5 +111,6 @@ What failed or stays open
 - The ECO stage swapped one clock driver for slew (above). The clock-tree slew passes at 79.4 ps only because of it.
 - ``core_clk`` skew at the registers is 50.7 ps at SS, over the 50 ps aimed at; no check holds it.
 - The broadcast nets are 11 um longer than at two lanes (first placement record).
-- The die area is not yet a goal of the derivative's limits, and the router's rule check over the whole layout was
-  not run.
+- The die area is not yet a goal of the derivative's limits.
+- The 765 markers of the router's rule check were counted by rule and by distance to the checker's tile edges, not
+  examined one by one.

@@ -249,7 +249,8 @@ Open at 3.0:
   are 11 um longer than at two lanes, while the farthest lane's column nets are as long as lane 1's were.
 - `make signoff` now runs the derivative as a third chain beside 1.0 to 1.2 and 2.0, with one detailed route at a
   time; that run has not been made, so its length and peak memory are not known.
-- The router's rule check over the whole derivative layout was not run.
+- The router's rule check over the whole derivative layout reports 765 markers of the five rules seen before, all
+  within 100 nm of the checker's tile edges; they were counted, not examined one by one.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
 failing test.
