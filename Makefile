@@ -419,7 +419,7 @@ $(addprefix $(L3)/src/,$(L3_PATCHED)): $(L3)/design.json ;
 # The derivative's stages, each as lanes3-STAGE; the pin stage reads release 1.0's pins
 LANES3_STAGES := synth floorplan pdn place cts grt route eco final gds views picture congestion path-classes clock-slews \
   layout-figures route-rule-check
-.PHONY: $(addprefix lanes3-,$(LANES3_STAGES)) lanes3 signoff-3.0 checks-3.0 ci-lanes3 test-id-3.0
+.PHONY: $(addprefix lanes3-,$(LANES3_STAGES)) lanes3 signoff-3.0 checks-3.0 ci-lanes3 test-id-3.0 test-pins-3.0
 lanes3-synth: $(L3)/design.json
 	@$(LANES3_MAKE) synth
 $(foreach stage,$(filter-out synth,$(LANES3_STAGES)),$(eval lanes3-$(stage): $(L3)/design.json $(B)/2_4_pins.odb ; \
@@ -446,6 +446,11 @@ ci-lanes3: $(L3)/design.json $(B)/2_4_pins.odb
 	$(SIGNOFF) run signoff/dpd_lanes3.toml --only lock --out build/signoff_lock_lanes3
 	@$(LANES3_MAKE) check-floorplan signoff-early CHECK_ODB=$(L3)/4_2_scan.odb EARLY_ODB=$(L3)/4_2_scan.odb \
 	  EARLY_OUT=build/signoff_early_lanes3
+
+# The derivative's pin stage must stop when two released pins would share a track
+test-pins-3.0: $(L3)/design.json $(B)/2_4_pins.odb
+	@$(LANES3_MAKE) $(L3)/2_3_macros.odb
+	@LANES=$(L3_LANES) GRADE_DIR=flow/lanes3 tests/pins/run.sh $(B)/2_4_pins.odb $(L3)/2_3_macros.odb build/pins_crowded
 
 # The derivative's bench must fail on the 1.2 netlist, which reads the 1.2 ID
 test-id-3.0: $(L3)/design.json $(I)/6_final.odb

@@ -56,7 +56,9 @@ within its 0.5 points of 52% and 1.6, nine macros in their pairs with 7 and 9 um
 The macro row leaves a 38.83 um west strip and 12.33 um between groups. The grid placed 11 M9 pairs at 19.788 um pitch,
 0.60 um and 1.11 um inside the west and east core edges, with the east pair at x = 199.56 um over ``u_gram4``. The
 pin stage placed 102, 44 and 143 pins on the west, east and south edges, each edge in release 1.0's order, at most
-0.024 um from its fraction of the edge.
+0.024 um from its fraction of the edge. The stage stops if an edge's order changes or two pins share a track. ``make
+test-pins-3.0`` shows it stopping on a copy of release 1.0's pins with ``scan_in[10]`` moved onto ``scan_in[0]``
+(``pins: the bottom edge does not keep the order``).
 
 Tap register
 ------------

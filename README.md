@@ -308,6 +308,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make signoff-3.0` / `make checks-3.0` | `signoff run signoff/dpd_lanes3.toml` on the derivative's layout, then every own check on it (the X-propagation run on the patched RTL and bench) and the skew tolerance check |
 | `make ci-lanes3` | the derivative's `lock`, its flow through global placement and scan stitching, its floorplan check and `signoff run --early` |
 | `make test-id-3.0` | the derivative configuration's `gatesim` on the 1.2 netlist, which must fail on the `ID` read |
+| `make test-pins-3.0` | the derivative's pin stage on a copy of release 1.0's pins with two south pins crowded onto one track, which must stop on the order check (`tests/pins/run.sh`) |
 | `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks, in three chains side by side: release 1.0, then the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the 1,000 MHz grade (`make signoff-2.0`); the three-lane derivative (`make signoff-3.0`). The route stage holds `build/route.lock`, so one detailed route runs at a time. The checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The ECO stages run these scripts, which can also be called alone:
