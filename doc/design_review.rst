@@ -283,9 +283,10 @@ Review of the three-lane derivative
      - The derivative places each edge's pins in release 1.0's order at the same fractions of the new edge, on the
        pin layer's tracks.
      - The derivative's sign-off ``frozen`` check of ``ports`` and ``pin_order`` against the release 1.0 layout. It
-       passed on the first routed layout with 0 changes of either (first routed layout record). The pin stage checks each edge's order itself and stops on a difference. At the derivative's first
-       floorplan it placed 102, 44 and 143 pins on the west, east and south edges in release 1.0's order, at most
-       0.024 um from their fractions (first synthesis, floorplan and placement record of the derivative). ``make test-pins-3.0`` shows the stage stopping
+       passed on the first routed layout with 0 changes of either (first routed layout record). The pin stage checks
+       each edge's order itself and stops on a difference. At the derivative's first floorplan it placed 102, 44 and 143
+       pins on the west, east and south edges in release 1.0's order, at most 0.024 um from their fractions (first
+       synthesis, floorplan and placement record of the derivative). ``make test-pins-3.0`` shows the stage stopping
        when two pins would share a track.
    * - DR-24
      - The plan gave about 47,800 Gram cycles at three lanes, which is 93 passes of 512 cycles. The locked bench
