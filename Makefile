@@ -167,6 +167,7 @@ $(B)/6_final.gds: $(B)/sums/6_final_gds
 	  -rd out_file=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/6_final_gds.log | sed -un '/^gds: /p'
 
 # Hand-off views: GDS, LEF, Liberty and SPEF by corner, routed netlist, pin order and SDC by mode
+# A configuration adds test-mode models with VIEW_TEST_MODELS=1 and more runs as CORNER:MODE in EXTRA_VIEWS.
 VIEWS := $(B)/views
 $(eval $(call inputs,views,$(B)/6_final.odb $(B)/6_final.gds flow/views.tcl flow/abstract.py $(OPENROAD_COMMON) $(SDC_FILES)))
 $(VIEWS)/dpd.lef: $(B)/sums/views
@@ -174,7 +175,13 @@ $(VIEWS)/dpd.lef: $(B)/sums/views
 	@cp $(B)/6_final.gds $(VIEWS)/dpd.gds
 	$(call openroad_stage,flow/views.tcl,views_SS,VIEW_CORNER=SS VIEW_MODE=func)
 	$(call openroad_stage,flow/views.tcl,views_FF,VIEW_CORNER=FF VIEW_MODE=func)
-	$(call openroad_stage,flow/views.tcl,views_shift,VIEW_CORNER=SS VIEW_MODE=shift)
+	$(call openroad_stage,flow/views.tcl,views_shift,VIEW_CORNER=SS VIEW_MODE=shift VIEW_TEST_MODELS=$(VIEW_TEST_MODELS))
+	@for run in $(EXTRA_VIEWS); do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  echo "flow: views_$${corner}_$$mode"; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_TEST_MODELS=$(VIEW_TEST_MODELS) $(OPENROAD) flow/views.tcl 2>&1 | \
+	    tee $(LOGS)/views_$${corner}_$$mode.log | sed -un '/^[a-z_]*: /p' || exit 1; \
+	done
 	@python3 flow/abstract.py $(B)/$(DESIGN)_shapes.lef $(VIEWS)/dpd.lef M7 | sed -un '/^abstract: /p'
 views: $(VIEWS)/dpd.lef
 
@@ -401,7 +408,8 @@ L3_PATCHED := rtl/dpd.sv rtl/dpd_regs.sv tb/dpd_tb.sv scripts/checks/xprop_tb.sv
 L3_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(L3_PATCHED)),$(L3)/src/$(file),$(file)))
 LANES3_MAKE = $(MAKE) --no-print-directory LANES=$(L3_LANES) BUILD_DIR=$(L3) GRADE_DIR=flow/lanes3 \
   GRADE_SHARED=flow/1000 RTL_FILES="$(L3_RTL_FILES)" PINS_FROM=$(B)/2_4_pins.odb \
-  SIGNOFF_CONFIG=signoff/dpd_lanes3.toml PICTURE_PNG=runs/layout_routed_lanes3.png CHECKS_DIR=build/checks_lanes3
+  SIGNOFF_CONFIG=signoff/dpd_lanes3.toml PICTURE_PNG=runs/layout_routed_lanes3.png CHECKS_DIR=build/checks_lanes3 \
+  VIEW_TEST_MODELS=1 EXTRA_VIEWS="TT:func FF:shift TT:shift"
 
 define lanes3_inputs
 $(L3)/sums/$(1): $(2) FORCE

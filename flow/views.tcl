@@ -32,6 +32,7 @@ if {[dict get $derates late] <= [dict get $derates early]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set name [string tolower $corner]
+set model [expr {$mode eq "func" ? $name : "${mode}_$name"}]
 
 # The routed netlist, the pin order and the abstract
 proc write_views_of_block {} {
@@ -114,7 +115,8 @@ if {$corner eq "SS"} {
   write_sdc -no_timestamp $views/${design}_$mode.sdc
   puts "views: wrote $views/${design}_$mode.sdc"
 }
-if {$mode ne "func"} {
+# Test modes get a timing model only where the configuration asks for one
+if {$mode ne "func" && !([info exists ::env(VIEW_TEST_MODELS)] && $::env(VIEW_TEST_MODELS) eq "1")} {
   exit
 }
 
@@ -147,8 +149,8 @@ foreach port $clock_ports {
 }
 
 # Write the timing model of the corner
-write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
-puts "views: wrote $views/${design}_$name.lib"
+write_timing_model -library_name ${design}_$model -cell_name $design $views/${design}_$model.lib
+puts "views: wrote $views/${design}_$model.lib"
 
 # Earliest or latest arrival of each transition at a pin, from its launching clock edge
 proc transition_arrivals {pin side} {
@@ -233,7 +235,7 @@ foreach direction {input output} {
 # negative, so that it never loosens a budget, and it is 0 where a port reaches no clocked check.
 set early [dict get $derates early]
 set late [dict get $derates late]
-set guard_file [open $views/${design}_${name}_ocv.txt w]
+set guard_file [open $views/${design}_${model}_ocv.txt w]
 puts $guard_file "port setup_ps hold_ps"
 set ranges {}
 set raised {}
@@ -267,4 +269,4 @@ dict for {key values} $ranges {
 dict for {check found} $raised {
   puts "views: [llength $found] $check guards below 0 written as 0: [join [lrange [lsort -real -index 1 $found] 0 4] {, }]"
 }
-puts "views: wrote $views/${design}_${name}_ocv.txt"
+puts "views: wrote $views/${design}_${model}_ocv.txt"

@@ -87,12 +87,18 @@ route-rule-check:
 	@RULE_ODB=$(RULE_ODB) RULE_REPORT=$(RULE_OUT)/check_drc.rpt $(OPENROAD) scripts/route_rule_check.tcl 2>&1 | \
 	  tee $(RULE_OUT)/route_rule_check.log | sed -un '/^rules: /p'
 
-# Clock net slews at SS, net by net, on the tree stage's estimate and on the routed block's extraction (a record)
+# Clock net slews at SS, net by net, on the tree stage's placement and global-route estimates and on the routed
+# block's extraction (a record)
 .PHONY: clock-slews
 clock-slews:
 	@mkdir -p $(CHECKS_DIR)
 	@SLEWS_ODB=$(B)/5_1_cts.odb SLEWS_OUT=$(CHECKS_DIR)/clock_slews_cts.txt $(OPENROAD) scripts/clock_net_slews.tcl 2>&1 | \
 	  sed -un '/^slews: /p'
+	@SLEWS_ODB=$(B)/5_1_cts.odb SLEWS_ROUTE=1 SLEWS_OUT=$(CHECKS_DIR)/clock_slews_cts_route.txt \
+	  $(OPENROAD) scripts/clock_net_slews.tcl 2>&1 | sed -un '/^slews: /p'
 	@SLEWS_ODB=$(FINAL_ODB) SLEWS_SPEF=$(VIEWS_DIR)/dpd_ss.spef SLEWS_OUT=$(CHECKS_DIR)/clock_slews_final.txt \
 	  $(OPENROAD) scripts/clock_net_slews.tcl 2>&1 | sed -un '/^slews: /p'
+	@echo "slews: placement estimate against extraction"
 	@python3 scripts/compare_slews.py $(CHECKS_DIR)/clock_slews_cts.txt $(CHECKS_DIR)/clock_slews_final.txt
+	@echo "slews: global-route estimate against extraction"
+	@python3 scripts/compare_slews.py $(CHECKS_DIR)/clock_slews_cts_route.txt $(CHECKS_DIR)/clock_slews_final.txt

@@ -6,9 +6,14 @@ open_design $::env(SLEWS_ODB) SS
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Read the extracted parasitics of a routed block, or estimate them from the placement
+# Read the extracted parasitics of a routed block, or estimate them from a global route or the placement
 if {[info exists ::env(SLEWS_SPEF)] && $::env(SLEWS_SPEF) ne ""} {
   read_spef $::env(SLEWS_SPEF)
+} elseif {[info exists ::env(SLEWS_ROUTE)] && $::env(SLEWS_ROUTE) eq "1"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -1,12 +1,24 @@
-# Clock-path slew and axi_clk lead
+# Clock-path slew, branch trim and axi_clk lead
 
-# Swap or split the clock nets near the slew limit
-# The timer's slew check leaves out the constraints' 80 ps clock-path limit, and on the grade's layout
-# extraction read single clock nets up to 15.5 ps slower than this stage's placement estimate. A clock
-# net over clock_slew_estimate_target on the estimate first gets its driver's SLVT twin, which keeps
-# footprint and pins. One that stays over it, with an SLVT driver, has its loads split in two halves
-# by position, each half under a clock buffer at its centroid. Rounds repeat until no net is over.
-set clock_slew_estimate_target 60
+# Clock-path slew on a global route
+# On the first routed layout a clock net read 60.0 ps on the placement estimate and 83.0 ps on
+# extraction: its root buffer sits in the tap register's array, and the router took the net around the
+# array's busy tracks, which the estimate's Steiner tree does not. A global route of this stage's
+# placement saw that net at 87.4 ps. Over the 46 clock nets at 40 ps or more on that layout,
+# extraction read 6.7 ps under the global-route estimate on average and at most 1.8 ps over it, so a
+# net over clock_slew_route_target on it is fixed here: the driver first gets its SLVT twin, which
+# keeps footprint and pins, and a net still over with an SLVT driver gets a second driver of the same
+# cell beside it, fed from the same net, with the loads shared by position. A second driver adds no
+# level to the branch, which a buffer below the first would, and so keeps the balance. Rounds route
+# again until no net is over. The target leaves 6 ps to the 80 ps limit, three times the largest rise.
+set clock_slew_route_target 74
+proc route_clock_estimate {} {
+  global min_routing_layer max_routing_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route
+  estimate_parasitics -global_routing
+}
 proc clock_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -16,48 +28,89 @@ proc clock_net_slew {net} {
   }
   return $worst
 }
-proc nets_over_target {} {
-  global block clock_slew_estimate_target
-  estimate_parasitics -placement
-  set over {}
+proc clock_slews {} {
+  global block
+  set result {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set worst [clock_net_slew $net]
-    if {$worst <= $clock_slew_estimate_target} continue
+    lappend result [list $net [clock_net_slew $net]]
+  }
+  return [lsort -real -decreasing -index 1 $result]
+}
+proc nets_over_target {slews} {
+  global clock_slew_route_target
+  set over {}
+  foreach entry $slews {
+    lassign $entry net worst
+    if {$worst <= $clock_slew_route_target} continue
     if {[$net getFirstOutput] eq "NULL"} {
-      puts [format "cts: clock net %s at %.1f ps is driven by a port" [$net getName] $worst]
+      puts [format "cts: clock net %s at %.1f ps on the route estimate is driven by a port" [$net getName] $worst]
       continue
     }
-    lappend over [list $net $worst]
+    lappend over $entry
   }
   return $over
 }
-proc split_loads {net iterms worst} {
-  global dbu clock_buffer
-  set loads {}
+proc write_slews {slews path} {
+  set out [open $path w]
+  foreach entry $slews {
+    puts $out [format "%s %.2f" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+  close $out
+}
+proc centroid {iterms} {
+  global dbu
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
-    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lassign [[$iterm getInst] getLocation] inst_x inst_y
     set x [expr {$x + $inst_x}]
     set y [expr {$y + $inst_y}]
   }
-  set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
-  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $loads -location $location \
-    -buffer_name clock_split -net_name clock_split_net
-  set split_net [[lindex $iterms 0] getNet]
-  if {$split_net eq "NULL" || $split_net eq $net || [$split_net getFirstOutput] eq "NULL"} {
-    error "cts: the loads of clock net [$net getName] got no buffer"
+  return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
+}
+proc add_second_driver {net worst} {
+  global block clones
+  set driver [[$net getFirstOutput] getInst]
+  set iterms [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $iterms] < 2} {
+    error "cts: clock net [$net getName] at [format %.1f $worst] ps has an SLVT driver and one load"
   }
-  $split_net setSigType CLOCK
-  puts [format "cts: %s at (%.2f, %.2f) um takes %d loads of clock net %s at %.1f ps" \
-    [[[$split_net getFirstOutput] getInst] getName] {*}$location [llength $loads] [$net getName] $worst]
+  set box [$net getTermBBox]
+  set index [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set iterms [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
+  }} $index] $iterms]
+  set half [expr {[llength $iterms] / 2}]
+  set first [lrange $iterms 0 [expr {$half - 1}]]
+  set second [lrange $iterms $half end]
+  set name clock_twin_$clones
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  $twin setLocation {*}[centroid $second]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $driver setLocation {*}[centroid $first]
+  incr clones
+  puts [format "cts: %s beside %s takes %d of the %d loads of clock net %s at %.1f ps" $name \
+    [$driver getName] [llength $second] [llength $iterms] [$net getName] $worst]
 }
 set slew_swaps 0
-set splits 0
+set clones 0
+route_clock_estimate
+set slews [clock_slews]
+write_slews $slews $build_dir/5_1_cts_clock_slews_before.txt
 for {set round 1} {$round <= 4} {incr round} {
-  set over [nets_over_target]
+  set over [nets_over_target $slews]
   if {![llength $over]} break
   foreach entry $over {
     lassign $entry net worst
@@ -66,38 +119,248 @@ for {set round 1} {$round <= 4} {incr round} {
     set master [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [get_lib_cells -quiet */$twin] ne ""} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-      puts [format "cts: %s from %s to %s, clock net %s at %.1f ps on the estimate" $name $master $twin \
+      puts [format "cts: %s from %s to %s, clock net %s at %.1f ps on the route estimate" $name $master $twin \
         [$net getName] $worst]
       incr slew_swaps
       continue
     }
-    set iterms [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set iterm
-    }]
-    if {[llength $iterms] < 2} {
-      error "cts: clock net [$net getName] at [format %.1f $worst] ps has an SLVT driver and one load"
-    }
-    set box [$net getTermBBox]
-    set index [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set iterms [lsort -integer -command [list apply {{index a b} {
-      expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
-    }} $index] $iterms]
-    set half [expr {[llength $iterms] / 2}]
-    split_loads $net [lrange $iterms 0 [expr {$half - 1}]] $worst
-    split_loads $net [lrange $iterms $half end] $worst
-    incr splits 2
+    add_second_driver $net $worst
   }
   detailed_placement
+  route_clock_estimate
+  set slews [clock_slews]
 }
-set over [nets_over_target]
-puts "cts: $slew_swaps clock net drivers swapped and $splits split buffers added for a slew over $clock_slew_estimate_target ps on the estimate"
+write_slews $slews $build_dir/5_1_cts_clock_slews.txt
+set over [nets_over_target $slews]
+puts [format "cts: %d clock net drivers swapped and %d second drivers added for a slew over %d ps on the route estimate; worst %s at %.1f ps" \
+  $slew_swaps $clones $clock_slew_route_target [[lindex $slews 0 0] getName] [lindex $slews 0 1]]
 if {[llength $over]} {
-  error "cts: [llength $over] clock nets stay over $clock_slew_estimate_target ps, the worst [[lindex $over 0 0] getName]"
+  error "cts: [llength $over] clock nets stay over $clock_slew_route_target ps, the worst [[lindex $over 0 0] getName]"
 }
 
+# Move registers off upper clock nets
+# The builder can leave a register on a net that also drives clock buffers, a level above its
+# neighbours. Such a register moves to the nearest leaf net below that net.
+proc buffer_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  lassign [buffer_loads $net] buffers registers
+  if {![llength $buffers] || ![llength $registers]} continue
+  foreach iterm $registers {
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts "cts: [[$iterm getInst] getName] from clock net [$net getName] to [$leaf getName]"
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers registers moved off upper clock nets"
+if {$moved_registers} {
+  route_clock_estimate
+}
+
+# Trim the branch balance on the global route
+# The balance pads early branches in whole delay-buffer steps of 20 to 29 ps on the placement
+# estimate. On the first routed layout 13 branches ended 10 to 21 ps past their target, and
+# extraction read each branch's mean 12 to 32 ps earlier than the placement estimate and 29 to 43 ps
+# earlier than the global-route estimate, so the trim works on the global route. Each branch gets
+# the one change that brings it nearest the registers' median: its last delay buffer resized to
+# another buffer, removed, or a buffer added. The delay of each buffer is measured on one pad first.
+set pad_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+proc route_branch_means {} {
+  global branches
+  sta::worst_slack_cmd max
+  set result [dict create]
+  dict for {head pins} $branches {
+    set sum 0.0
+    foreach name $pins {
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+      set sum [expr {$sum + [dict get $times core_clk slow] * 1e12}]
+    }
+    dict set result $head [expr {$sum / [llength $pins]}]
+  }
+  return $result
+}
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+proc last_pad {inst} {
+  set net [[clock_input $inst] getNet]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || [llength [$net getITerms]] != 2 || ![string match clkpad_* [[$output getInst] getName]]} {
+    return ""
+  }
+  return [$output getInst]
+}
+proc remove_pad {inst} {
+  set pad [last_pad $inst]
+  set input [clock_input $inst]
+  set pad_net [$input getNet]
+  set upstream [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+proc add_pad {inst master} {
+  global block pads
+  set input [clock_input $inst]
+  set upstream [$input getNet]
+  set name clkpad_$pads
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_L] $name]
+  $pad setLocation {*}[[$input getInst] getLocation]
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$pad findITerm A] connect $upstream
+  [$pad findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  incr pads
+}
+proc short_master {master} {
+  return [regsub {_ASAP7_75t_L$} $master {}]
+}
+
+# Measure each pad buffer on one gate
+set reference ""
+dict for {head inst} $heads {
+  if {![string match clkbuf_* $head] && [last_pad $inst] ne ""} {
+    set reference $inst
+    break
+  }
+}
+if {$reference eq ""} {
+  error "cts: no clock gate behind a delay buffer to measure the pad buffers on"
+}
+set reference_pad [last_pad $reference]
+set reference_master [short_master [[$reference_pad getMaster] getName]]
+set pad_delays [dict create]
+foreach master $pad_masters {
+  replace_cell [get_cells [$reference_pad getName]] [lindex [get_lib_cells */${master}_ASAP7_75t_L] 0]
+  dict set pad_delays $master [expr {[pin_arrival [pin_name [clock_input $reference]]] - \
+    [pin_arrival "[$reference_pad getName]/A"]}]
+}
+replace_cell [get_cells [$reference_pad getName]] [lindex [get_lib_cells */${reference_master}_ASAP7_75t_L] 0]
+puts "cts: pad delays at SS on the route estimate: [join [lmap {master delay} $pad_delays {format %s=%.1f $master $delay}] {, }] ps"
+
+# Trim each branch toward the registers' median
+proc weighted_median_of {means} {
+  global branches
+  set weighted {}
+  dict for {head mean} $means {
+    if {[string match clkbuf_macro_* $head]} continue
+    lappend weighted [list $mean [llength [dict get $branches $head]]]
+  }
+  set weighted [lsort -real -index 0 $weighted]
+  set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
+  set count 0
+  foreach entry $weighted {
+    incr count [lindex $entry 1]
+    if {$count >= $total / 2} {
+      return [lindex $entry 0]
+    }
+  }
+}
+proc report_trim {label means target} {
+  set offsets {}
+  dict for {head mean} $means {
+    if {[string match clkbuf_macro_* $head]} continue
+    lappend offsets [expr {$mean - $target}]
+  }
+  puts [format "cts: %s branch means %.1f to %+.1f ps from the median %.1f ps at SS on the route estimate" $label \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target]
+}
+set means [route_branch_means]
+set trim_target [weighted_median_of $means]
+report_trim "before the trim" $means $trim_target
+set trims 0
+for {set round 0} {$round < 3} {incr round} {
+  set actions {}
+  dict for {head inst} $heads {
+    if {[string match clkbuf_macro_* $head]} continue
+    set offset [expr {[dict get $means $head] - $trim_target}]
+    set pad [last_pad $inst]
+    set best [list $offset none ""]
+    foreach master $pad_masters {
+      set option [expr {$offset + [dict get $pad_delays $master]}]
+      if {abs($option) < abs([lindex $best 0])} {
+        set best [list $option add $master]
+      }
+    }
+    if {$pad ne ""} {
+      set current [dict get $pad_delays [short_master [[$pad getMaster] getName]]]
+      set option [expr {$offset - $current}]
+      if {abs($option) < abs([lindex $best 0])} {
+        set best [list $option remove ""]
+      }
+      foreach master $pad_masters {
+        set option [expr {$offset - $current + [dict get $pad_delays $master]}]
+        if {abs($option) < abs([lindex $best 0])} {
+          set best [list $option resize $master]
+        }
+      }
+    }
+    lassign $best expected action master
+    if {$action eq "none" || abs($offset) - abs($expected) < 2.0} continue
+    lappend actions [list $head $inst $pad $offset $action $master $expected]
+  }
+  if {![llength $actions]} break
+
+  foreach entry $actions {
+    lassign $entry head inst pad offset action master expected
+    switch $action {
+      add {
+        add_pad $inst $master
+      }
+      remove {
+        remove_pad $inst
+      }
+      resize {
+        replace_cell [get_cells [$pad getName]] [lindex [get_lib_cells */${master}_ASAP7_75t_L] 0]
+      }
+    }
+    puts [format "cts: %s at %+.1f ps: %s %s, %+.1f ps expected" $head $offset $action $master $expected]
+  }
+  incr trims [llength $actions]
+  detailed_placement
+  route_clock_estimate
+  set means [route_branch_means]
+}
+report_trim "after $trims changes" $means $trim_target
+global_connect
+detailed_placement
+
 # Take axi_clk ahead of core_clk as the grade does
-# The swaps move the core_clk insertion, so it is measured again first.
+# The trim and the slew fixes move the core_clk insertion, so it is measured again first, on the
+# placement estimate that the lead is set on.
+estimate_parasitics -placement
 foreach corner $repair_corners {
   dict set core_insertion $corner [insertion core_clk $corner]
 }
