@@ -15,7 +15,9 @@ record). Figures that follow from the layout are kept in the tables of the secti
 names its run. The figures of releases 1.0 and 1.1 stay in their records.
 
 Release 2.0 is the 1,000 MHz grade of the block, with the same die, pins and function. The section 1,000 MHz grade
-gives what differs and its own figures. Everything else in these notes holds for both grades.
+gives what differs and its own figures. Release 3.0 is the block with three Gram lanes at 850 MHz, in a larger outline
+with the same pins in the same order, and the section Three-lane derivative (release 3.0) gives what a top must
+change to place it. Everything else in these notes holds for every release.
 
 Hand-off views
 --------------
@@ -648,6 +650,185 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
 
 The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 632 SLVT cells: timing repair chose them, and
 its ECO stage swapped one clock buffer for the clock-path slew limit.
+
+Three-lane derivative (release 3.0)
+-----------------------------------
+
+Release 3.0 is the block with three Gram lanes (``LANES`` = 3) for a top that must adapt its predistorters faster.
+It has the function of release 1.2, reads 0x44504403 at ``ID``, runs at 850 MHz with the port budgets, resets and scan
+of the 850 MHz block, and has an outline of its own. A capture takes 48,161 Gram cycles (94 passes of 512 cycles and
+the conversion) against 71,709 at two lanes, and the solve 31,423 cycles as before, so an adaptation takes 79,584
+``core_clk`` cycles (93.6 us at 850 MHz) against 103,132 (121.3 us). The figures come from the sign-off's workload on
+the derivative's routed netlist. Its hand-off views are those that ``make lanes3`` writes into
+``build/dpd_lanes3/views/``, with the files of the section Hand-off views, and in addition:
+
+.. list-table:: Views that only release 3.0 has
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dpd_tt.lib``, ``dpd_tt_ocv.txt``, ``dpd_tt.spef``
+     - timing model, guards and parasitics of the ``func`` mode at TT (library ``dpd_tt`` at 0.7 V and 25 C)
+   * - ``dpd_shift_ss.lib``, ``dpd_shift_tt.lib``, ``dpd_shift_ff.lib`` and their ``_ocv.txt`` guard files
+     - timing models of the ``shift`` mode (``scan_en`` at 1) at SS, TT and FF, cell ``dpd``
+
+.. list-table:: What a top that placed release 1.x must change
+   :header-rows: 1
+
+   * - Changed in release 3.0
+     - Kept from release 1.0
+   * - The outline: 206.55 x 130.68 um (26,991.95 um2), with the core 1.08 um inside every edge (204.39 x
+       128.52 um), against 196.56 x 124.20 um.
+     - The 289 signal pins, their edges, layers and shapes, and their order along each edge.
+   * - Each pin's offset. Every pin sits at the fraction of its edge that it has in release 1.0, on the nearest
+       track, so the west and east offsets grow by 5.2% and the south offsets by 5.1%.
+     - The top's M7 tracks: every third track from the first, x = 0.016 + 0.192 j um, now j = 0 to 1075.
+   * - The M9 supply pins: 11 VSS and 11 VDD straps at a pitch of 19.788 um, against 10 at 20.88 um.
+     - The rules for placing an instance: N only, x a multiple of 0.192 um, y a multiple of 0.048 um.
+   * - The clock insertion and the tolerance to skew between the clock pins (table below), the port timing in
+       the views, the power and the static drop.
+     - The port budgets, the clocks and their alignment, the resets, and the 16 scan chains with their ports.
+   * - ``ID`` reads 0x44504403 and ``LANES`` is 3.
+     - The registers and the function, including the coefficient format.
+
+.. list-table:: Pins by interface, release 3.0 (pin order file of the derivative's layout)
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Offsets, um
+   * - reference stream 1
+     - west
+     - 34
+     - y = 101.004 to 104.364
+   * - reference stream 2
+     - west
+     - 34
+     - y = 68.412 to 71.724
+   * - observation stream
+     - west
+     - 34
+     - y = 55.452 to 58.812
+   * - coefficient port
+     - east
+     - 44
+     - y = 60.300 to 64.668
+   * - scan inputs
+     - south
+     - 16
+     - x = 10.380 to 11.916
+   * - scan enable and outputs
+     - south
+     - 17
+     - x = 80.940 to 82.524
+   * - resets and clocks
+     - south
+     - 4
+     - x = 103.116 to 103.404
+   * - AXI4-Lite
+     - south
+     - 106
+     - x = 115.740 to 126.300
+
+Within a group the pins are 0.096 or 0.144 um apart, because each keeps its fraction of the edge and then takes
+the nearest track. ``build/dpd_lanes3/views/dpd.pins`` gives every pin.
+
+.. list-table:: M9 supply pins, release 3.0 (abstract of the derivative's layout)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres, um
+     - Width
+     - Extent, um
+   * - VSS
+     - 11
+     - x = 2.48 + 19.788 i, i = 0 to 10
+     - 1.6 um
+     - y = 1.071 to 129.609
+   * - VDD
+     - 11
+     - x = 5.68 + 19.788 i, i = 0 to 10
+     - 1.6 um
+     - y = 1.071 to 129.609
+
+The west pair starts 0.6 um inside the core as in release 1.0, and the east pair lies over the Gram macro at the
+east edge.
+
+Balance your trees to the derivative's own register means in the table below, and keep the two clock pins within the
+tolerance window of the FF column, the narrower one. The constraints, the port budgets and the 80 ps clock-path slew
+limit are those of the 850 MHz block (sections Port budgets and Clocks). The figures come from the derivative's
+sign-off run with ``--record`` and ``make checks-3.0`` on the same layout (clock-tree closure record of the
+derivative).
+
+.. list-table:: Release 3.0, clocks and timing (clock-tree closure run of the derivative)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mean ``core_clk`` insertion at the registers
+     - 318.5 ps (300.0 to 338.2)
+     - 187.8 ps (177.0 to 199.8)
+   * - mean ``axi_clk`` insertion at the registers
+     - 305.1 ps (300.1 to 311.9)
+     - 180.8 ps (176.1 to 186.3)
+   * - ``axi_clk`` late at its pin, at most
+     - 103.8 ps
+     - 50.4 ps
+   * - ``axi_clk`` early at its pin, at most
+     - 70.7 ps
+     - 28.3 ps
+   * - worst setup slack, ``func``
+     - +47.9 ps
+     - +434.2 ps
+   * - worst hold slack, ``func``
+     - +14.4 ps
+     - +4.3 ps
+   * - worst clock-tree slew
+     - 57.5 ps
+     - 52.1 ps
+
+.. list-table:: Release 3.0, power at TT on the workload and static drop (clock-tree closure run of the derivative)
+   :header-rows: 1
+
+   * - Part
+     - Release 3.0
+     - Release 1.2
+   * - total
+     - 81.6 mW
+     - 79.8 mW
+   * - macros
+     - 53.7 mW
+     - 53.7 mW
+   * - clock network
+     - 7.5 mW
+     - 7.2 mW
+   * - sequential cells
+     - 10.6 mW
+     - 9.6 mW
+   * - combinational cells
+     - 9.8 mW
+     - 9.2 mW
+   * - leakage, within the parts above
+     - 1.3 mW
+     - 1.2 mW
+   * - SLVT share of the cells
+     - 0.01%
+     - 0.00%
+   * - the block's worst static drop
+     - 1.42% (VSS), 1.41% (VDD)
+     - 1.35%
+
+The drop leaves you 1.08 points of the 2.5%. The workload takes 190.5 us at the functional clock rates, so one
+adaptation costs about 7.8 uJ. The five SLVT cells are clock buffers that the tree stage swapped for slew.
+
+The views read by a top, with the guard files applied, stayed within 7.1 ps of flat timing at SS and FF over 277
+ports (SS setup of ``s_axis_ref1_tvalid``). The sign-off and the project's checks of the section What was checked
+passed on the derivative's layout as well, the DRC on 59 of its 294 windows. ``make check-views`` and the top's reading
+cover the ``func`` models at SS and FF, not the TT and ``shift`` models. ``make lanes3`` rebuilds the derivative from a clean checkout. It needs release 1.0's
+pin database, ``build/dpd/2_4_pins.odb``, which it builds first.
 
 Release 1.2
 -----------

@@ -849,13 +849,21 @@ measures the tap register's spread). The run goes on to the tree only when no cl
 the period (59 ps).
 
 The tree gains about 800 sinks and must meet the 80 ps clock-path slew at SS in the tree stage itself, so that the ECO
-stage has no clock driver to swap for slew. On the 1,000 MHz grade, extraction read single clock nets up to 15.5 ps
-above the tree stage's estimate (first placement record of the derivative). The derivative's tree stage therefore
-holds every clock net to 60 ps on the placement estimate, which leaves 20 ps for that difference. A net over it first
-gets its driver's SLVT twin, which keeps the footprint and the pins. A net that stays over it has its loads split in
-two halves by position, each under a clock buffer at its centroid, and the stage fails if a net is still over. The
-port-driven ``core_clk`` net is left to extraction. The ECO stage keeps the grade's swap above 76 ps, which should then
-find nothing.
+stage has no clock driver to swap for slew. On the first routed layout the placement estimate missed a clock net
+that the router took round the tap array's busy tracks: 60.0 ps on the estimate, 83.0 ps on extraction. A global
+route of the tree stage's placement sees such detours, and over that layout's clock nets at 40 ps or more it read
+6.8 ps above extraction on average and at most 1.8 ps below it (clock-tree closure record of the derivative). The
+tree stage therefore holds every clock net to 74 ps on a global route of its own placement. A net over it first gets
+its driver's SLVT twin, which keeps the footprint and the pins. A net that stays over it gets a second driver of the
+same cell beside the first, fed from the same net, with half of the loads each, which adds no level to the branch,
+and the stage fails if a net is still over. The port-driven ``core_clk`` net is left to extraction. The ECO stage
+keeps the grade's swap above 76 ps, which should then find nothing.
+
+``core_clk`` skew at the registers should stay under 50 ps at SS and FF, as on every released 850 MHz layout. The
+balance of the 850 MHz flow pads early branches in whole delay buffers of 20 to 29 ps, and on the first routed layout
+that left branches up to 21 ps past their target. After the slew fixes, the derivative's tree stage trims each gated
+branch on the same global route toward the register-weighted median, by resizing, removing or adding the delay buffer
+ahead of its gate, whose delays it measures first (17.7 to 26.8 ps at SS).
 
 The block must tolerate at least 15 ps of skew between its clock pins each way at SS and FF, as releases 1.1 to 2.0
 do. The 850 MHz tree stage matches ``axi_clk`` to ``core_clk`` on the placement estimate, which reads the ``core_clk``

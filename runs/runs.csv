@@ -25,3 +25,5 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-25-lanes3-first-placement,2026-12-25,72700cd,3,place,53.7,0.0,,,,26268.2,51.7,76569,three-lane derivative; own outline 206.55 x 130.68 um (26991.95 um2); tap register as a fixed array 27.86 x 28.08 um; ideal clocks at SS func; no SLVT; spine and pipe_en classes over 700 ps
 2026-12-25-lanes3-first-placement-grt,2026-12-25,7e81e2c,3,grt,0.3,0.0,14.9,0,,26268.2,53.7,80109,three-lane derivative; global route estimate SS and FF; hold is FF; six clock drivers to SLVT and three clock nets split in the tree stage; went on to detailed routing
 2026-12-25-lanes3-first-route,2026-12-25,227388f,3,signoff,37.1,0.0,5.5,0,0,26268.2,53.7,80109,three-lane derivative first routed layout; SIGNOFF FAIL 29 passed and record failed (no row yet); every own check passed; ECO stage swapped one clock driver (83.0 ps); clock slew 79.4 ps; core_clk skew 50.7 ps SS; FF skew tolerance 50.3 ps late and 29.8 ps early; route peak 27.1 GB
+2026-12-25-lanes3-closure-grt,2026-12-25,5dc57df,3,grt,1.4,0.0,15.0,0,,26268.2,53.7,80120,three-lane derivative rebuilt from the tree stage; clock slew judged on a global route (3 SLVT swaps and 2 second drivers) and branch trim (24 changes); hold is FF; went on to detailed routing
+2026-12-25-lanes3-closure,2026-12-25,5dc57df,3,signoff,47.9,0.0,4.3,0,0,26268.2,53.7,80120,three-lane derivative signed off; SIGNOFF PASS 29 with --record; every own check passed; ECO stage swapped nothing; clock slew 57.5 ps SS; core_clk skew 38.2 ps SS and 22.8 ps FF; FF skew tolerance 50.4 ps late and 28.3 ps early; route 43 min 9 s peak 27.1 GB; 818 router rule markers all at tile edges

@@ -67,3 +67,20 @@ dpd-id,setup_slack_ns,0.041541
 dpd-id,synth_cells,69265
 dpd-id,timed_endpoints,35744
 dpd-id,wire_length_um,374156
+dpd-lanes3,bench_gram_cycles,48161
+dpd-lanes3,bench_gram_lanes,3
+dpd-lanes3,bench_solve_cycles,31423
+dpd-lanes3,cell_area_um2,11160.2
+dpd-lanes3,core_area_um2,26268.2
+dpd-lanes3,die_area_um2,26992
+dpd-lanes3,excepted_endpoints,16
+dpd-lanes3,exceptions,4
+dpd-lanes3,gram_lane_cycles,144483
+dpd-lanes3,hold_slack_ns,0.00432
+dpd-lanes3,max_delays_ns,1.176
+dpd-lanes3,period_ns,1.176
+dpd-lanes3,power_mw,81.6039
+dpd-lanes3,setup_slack_ns,0.04788
+dpd-lanes3,synth_cells,78686
+dpd-lanes3,timed_endpoints,38946
+dpd-lanes3,wire_length_um,413043

@@ -6,8 +6,9 @@ half-band decimation, builds a 32-term two-dimensional memory-polynomial basis, 
 `LANES` complex multiply-accumulate lanes, solves the loaded normal equations by Cholesky factorization in FP32 and
 sends 32 complex coefficients out on a valid/ready port. It is one flat block, `dpd`, on ASAP7 at 850 MHz, with nine
 SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is implemented again from synthesis in
-the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is in implementation at
-850 MHz in an outline of its own with release 1.0's ports on the same edges in the same order (`make lanes3`).
+the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is the same block at
+`LANES` = 3 and 850 MHz in an outline of its own, with release 1.0's ports on the same edges in the same order
+(`make lanes3`); it is signed off, and its clean-checkout release run is still to be made.
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -84,32 +85,33 @@ column repeats the table above.
 
 ![Routed three-lane derivative](runs/layout_routed_lanes3.png)
 
-The derivative's first routed layout without its supply grid (`make lanes3-picture`).
+The derivative's routed layout without its supply grid (`make lanes3-picture`).
 
-Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own, and it is open: it has reached its first
-routed layout and first sign-off run, and no closure round has been made. Figures of that layout
-(`runs/2026-12-25-lanes3-first-route.rst`, commits 7e81e2c and 227388f) and of its first placement
-(`runs/2026-12-25-lanes3-first-placement.rst`), with `signoff run signoff/dpd_lanes3.toml` and `make checks-3.0`:
+Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own. Its layout, rebuilt from the tree
+stage with the closure of `runs/2026-12-25-lanes3-closure.rst` (commit 5dc57df), gave SIGNOFF PASS with
+`signoff run signoff/dpd_lanes3.toml --record` (29 passed, record rows written), and every own check of
+`make checks-3.0` passed. Its placement is that of `runs/2026-12-25-lanes3-first-placement.rst`. The release run from
+a clean checkout has not been made.
 
 | Target | Specification | Three-lane derivative | 850 MHz (1.2) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: 29 passed, `record` failed (no row for the derivative yet) | PASS |
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.1 ps worst over func and shift, SS, TT and FF | +41.5 ps |
-| Hold at SS and FF | >= 0 | +5.5 ps (FF), +6.2 ps (SS) | +7.5 ps |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed, with `--record` | PASS |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +47.9 ps worst over func and shift, SS, TT and FF | +41.5 ps |
+| Hold at SS and FF | >= 0 | +4.3 ps (FF), +14.4 ps (SS) | +7.5 ps |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
-| Cells | ceiling 100,000 | 74,186 logic cells at synthesis (first synthesis record: 74,131), 80,109 placed | 64,985, 70,980 |
-| Outline | 1.6:1 at 52% starting utilization, sized from its own synthesis | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.7% routed | 24,412.8 um2 |
+| Cells | ceiling 100,000 | 74,186 logic cells at synthesis (78,686 by the sign-off's count), 80,120 placed | 64,985, 70,980 |
+| Outline | die area <= 26,992 um2 (the limits' goal) | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.7% routed | 24,412.8 um2 |
 | Ports and pin order | release 1.0's, on the same edges in the same order | `frozen` ports and pin_order: 0 changes; each pin at its release 1.0 fraction of the edge | release 1.0 |
 | Tap register | compact beside the column selects, about 27 um | a fixed array of 27.86 x 28.08 um | 86.9 um wide |
-| SLVT share | <= 35% | 0.02% | 0.00% |
-| Clock-tree slew | <= 80 ps, met by the tree stage alone | 79.4 ps SS, 76.2 TT, 77.9 FF, after one SLVT swap by the ECO stage (83.0 ps before) | 70.8 ps |
-| `core_clk` skew at the registers | aim under 50 ps at SS | 50.7 ps SS, 31.6 ps FF | 43.7, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 50.3 ps late and 29.8 ps early at FF, 104.4 and 72.8 ps at SS | 20.3 and 27.4 ps at FF |
+| SLVT share | <= 35% | 0.01% (5 clock buffers) | 0.00% |
+| Clock-tree slew | <= 80 ps, met by the tree stage alone | 57.5 ps SS, 52.3 TT, 52.1 FF; the ECO stage swapped nothing | 70.8 ps |
+| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 38.2 ps SS, 22.8 ps FF | 43.7, 34.7 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 50.4 ps late and 28.3 ps early at FF, 103.8 and 70.7 ps at SS | 20.3 and 27.4 ps at FF |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | the same |
 | Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.35% |
 | Views read by a top | within 8 ps of flat timing | +7.1 ps worst (SS setup) | +7.3 ps |
 | Power at TT, workload | | 81.6 mW: clock 7.5, sequential 10.6, combinational 9.8, macros 53.7 | 79.8 mW |
-| Detailed route | one at a time in 48 GiB | 45 min 51 s, peak 27.1 GB (router), 26.5 GiB resident | 25.2 GB |
+| Detailed route | one at a time in 48 GiB | 43 min 9 s, peak 27.1 GB (router) | 25.2 GB |
 
 ## Release
 
@@ -230,27 +232,32 @@ Open at 2.0:
   routing check rejects by checking at three tile sizes (release 2.0 record). The grade's second layout has 961 of the
   same kind, all at tile edges; those were counted, not examined one by one.
 
-Done for 3.0 (the three-lane derivative, first part): its locked limits, `ID` and `LANES` patches (`patches/3.0`),
-its configuration with release 1.0's ports and pin order frozen, its stages in `build/dpd_lanes3` (`make
-lanes3-STAGE`) with its hooks in `flow/lanes3`, its plan section, review rows DR-20 to DR-24, and the records of its
-first placement and first routed layout. The outline is fixed at 206.55 x 130.68 um (26,991.95 um2), and its die area
-is not yet a goal of the derivative's limits. With the new scripts, release 1.0 rebuilt from an empty build folder to
-its placed database, and the grade from synthesis to its placed database, byte for byte equal to the release 2.0
-build's.
+Done for 3.0 (the three-lane derivative): its locked limits with the die area as a goal, `ID` and `LANES` patches
+(`patches/3.0`), its configuration with release 1.0's ports and pin order frozen, its stages in `build/dpd_lanes3`
+(`make lanes3-STAGE`) with its hooks in `flow/lanes3`, its plan section, review rows DR-20 to DR-24, its views
+(`func` and `shift` timing models at SS, TT and FF) and its integration notes, and the records of its first
+placement, first routed layout and clock-tree closure. The tree stage now meets the clock-path slew by itself, judged
+on a global route of its own placement (57.5 ps at SS on extraction, no ECO swap), and trims the branch balance, which
+took `core_clk` skew at the registers from 50.7 to 38.2 ps at SS. The layout gave SIGNOFF PASS with `--record`, with
+every own check passing.
 
 Open at 3.0:
 
-- The derivative is not signed off: its first sign-off failed only `record`, which has no row for it yet.
-- The tree stage holds clock nets to 60 ps on the placement estimate, and one net that read 60.0 ps there reached
-  83.0 ps on extraction, so the ECO stage still swapped one clock driver. The 20 ps margin, set from the grade's
-  15.5 ps, is too small.
-- `core_clk` skew at the registers is 50.7 ps at SS against the 50 ps aimed at.
+- The clean-checkout release run (`make signoff`, then `signoff run signoff/dpd_lanes3.toml --release`) has not been
+  made, so the run's length and peak memory are not known. Run in series, the chains add up to about 5.5 hours; side
+  by side with one detailed route at a time, about 4 hours are expected. Start it early in a session. Where it can't
+  run side by side, run the chains in this order, each to its end, so that a stop loses at most one chain: 3.0 (`make
+  signoff-3.0`, about 2.3 hours from synthesis), then 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 2.0
+  (`make signoff-2.0`).
+- The tree stage's register move takes the nearest buffer on an upper clock net as the new leaf, and would take a
+  delay buffer ahead of a clock gate for one; on this layout the one register it moved went to a leaf net.
+- The trim balances branch means on the global-route estimate, which reads branches 29 to 43 ps late against
+  extraction, so extracted branch means still spread over about 30 ps. The tree stage takes about 20 minutes, 12 of
+  them in eight global routes.
 - The tap register is a fixed array because the placer's fence regions diverge here (GPL-0307). The broadcast nets
   are 11 um longer than at two lanes, while the farthest lane's column nets are as long as lane 1's were.
-- `make signoff` now runs the derivative as a third chain beside 1.0 to 1.2 and 2.0, with one detailed route at a
-  time; that run has not been made, so its length and peak memory are not known.
-- The router's rule check over the whole derivative layout reports 765 markers of the five rules seen before, all
-  within 100 nm of the checker's tile edges; they were counted, not examined one by one.
+- The router's rule check over the derivative layout reports 818 markers of the five rules seen before, all within
+  100 nm of the checker's tile edges; they were counted, not examined one by one.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
 failing test.
