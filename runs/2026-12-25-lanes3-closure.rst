@@ -200,9 +200,11 @@ first layout (765, 672), and the sign-off's ``routing`` check passed. The marker
 What failed or stays open
 -------------------------
 
-- The register move picks the nearest buffer on the upper net as the new leaf. A delay buffer ahead of a clock gate
-  on such a net would be taken for a leaf buffer. On this layout the one moved register went to a leaf net of its own
-  branch, but the script does not yet exclude those buffers.
+- The register move of commit 5dc57df picked the nearest buffer on the upper net as the new leaf, so a delay buffer
+  ahead of a clock gate on such a net could have been taken for a leaf buffer. The script now takes only buffers
+  whose loads are all registers. The tree stage rerun with it from the same placed database, in a copy of the build,
+  wrote a database byte for byte equal to this layout's ``5_1_cts.odb``, so the signed-off layout is the one that the
+  corrected script builds.
 - The trim works on the global-route estimate, which still reads branches 29 to 43 ps late against extraction, so
   branch means on extraction spread wider than the ±7.6 ps left on the estimate.
 - The tree stage now runs about 20 minutes, 12 of them in eight global routes.

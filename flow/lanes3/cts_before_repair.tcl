@@ -140,16 +140,31 @@ if {[llength $over]} {
 
 # Move registers off upper clock nets
 # The builder can leave a register on a net that also drives clock buffers, a level above its
-# neighbours. Such a register moves to the nearest leaf net below that net.
+# neighbours. Such a register moves to the nearest leaf net below that net, one whose loads are all
+# registers, so that a delay buffer ahead of a clock gate is never taken for a leaf buffer.
+proc is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(BUF|INV|HB|ICG)} [$master getName]]}]
+}
 proc buffer_loads {net} {
   set buffers {}
   set registers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      lappend buffers [$iterm getInst]
-    } else {
+    if {[is_register $iterm]} {
       lappend registers $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set leaf 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal] && ![is_register $load]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend buffers $inst
     }
   }
   return [list $buffers $registers]
@@ -160,7 +175,6 @@ foreach net [$block getNets] {
   lassign [buffer_loads $net] buffers registers
   if {![llength $buffers] || ![llength $registers]} continue
   foreach iterm $registers {
-    if {[[[$iterm getInst] getMaster] isBlock] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     foreach buffer $buffers {

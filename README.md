@@ -249,8 +249,6 @@ Open at 3.0:
   run side by side, run the chains in this order, each to its end, so that a stop loses at most one chain: 3.0 (`make
   signoff-3.0`, about 2.3 hours from synthesis), then 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 2.0
   (`make signoff-2.0`).
-- The tree stage's register move takes the nearest buffer on an upper clock net as the new leaf, and would take a
-  delay buffer ahead of a clock gate for one; on this layout the one register it moved went to a leaf net.
 - The trim balances branch means on the global-route estimate, which reads branches 29 to 43 ps late against
   extraction, so extracted branch means still spread over about 30 ps. The tree stage takes about 20 minutes, 12 of
   them in eight global routes.
