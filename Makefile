@@ -409,7 +409,7 @@ L3_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(L3_PATCHED))
 LANES3_MAKE = $(MAKE) --no-print-directory LANES=$(L3_LANES) BUILD_DIR=$(L3) GRADE_DIR=flow/lanes3 \
   GRADE_SHARED=flow/1000 RTL_FILES="$(L3_RTL_FILES)" PINS_FROM=$(B)/2_4_pins.odb \
   SIGNOFF_CONFIG=signoff/dpd_lanes3.toml PICTURE_PNG=runs/layout_routed_lanes3.png CHECKS_DIR=build/checks_lanes3 \
-  VIEW_TEST_MODELS=1 EXTRA_VIEWS="TT:func FF:shift TT:shift"
+  VIEW_TEST_MODELS=1 EXTRA_VIEWS="TT:func FF:shift TT:shift" VIEW_EXTRA_MODELS="tt shift_ss shift_tt shift_ff"
 
 define lanes3_inputs
 $(L3)/sums/$(1): $(2) FORCE

@@ -826,8 +826,9 @@ adaptation costs about 7.8 uJ. The five SLVT cells are clock buffers that the tr
 
 The views read by a top, with the guard files applied, stayed within 7.1 ps of flat timing at SS and FF over 277
 ports (SS setup of ``s_axis_ref1_tvalid``). The sign-off and the project's checks of the section What was checked
-passed on the derivative's layout as well, the DRC on 59 of its 294 windows. ``make check-views`` and the top's reading
-cover the ``func`` models at SS and FF, not the TT and ``shift`` models. ``make lanes3`` rebuilds the derivative from a clean checkout. It needs release 1.0's
+passed on the derivative's layout as well, the DRC on 59 of its 294 windows. ``make checks-3.0`` also holds the TT
+and ``shift`` models to the netlist's pins, to both clocks' insertion and to the order FF below TT below SS within
+each mode (386 arcs). The top's reading covers the ``func`` models at SS and FF only. ``make lanes3`` rebuilds the derivative from a clean checkout. It needs release 1.0's
 pin database, ``build/dpd/2_4_pins.odb``, which it builds first.
 
 Release 1.2

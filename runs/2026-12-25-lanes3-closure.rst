@@ -75,8 +75,8 @@ branch's leaf buffers) moves to the nearest leaf net below it.
    cts: before the trim branch means -11.8 to +17.0 ps from the median 353.0 ps at SS on the route estimate
    cts: after 24 changes branch means -7.6 to +7.5 ps from the median 353.0 ps at SS on the route estimate
 
-``core_clk`` is the port's own net, from the pin to the root buffer, and its slew is set by the port's driver; it
-reads 56 ps on extraction. Before routing, the register arrivals at the tree stage were compared with the first
+The worst net on the route estimate, ``core_clk`` at 79.1 ps, is the port's own net from the pin to the root buffer.
+Its slew is set by the port's driver, and it reads 56.8 ps on extraction. Before routing, the register arrivals at the tree stage were compared with the first
 layout's by branch: with each branch's offset from the first layout's extraction, they forecast about 41 ps of skew at
 SS, against 57 ps forecast the same way for the first layout, which measured 50.7 ps. Global route then gave +1.4 ps
 of setup at SS and 15.0 ps of hold at FF with no overflow, against +0.3 and 14.9 ps on the first layout, so the block
@@ -98,7 +98,7 @@ capacitance limit and no clock net over its 76 ps swap target, so it changed not
 40 ps or more on the global-route estimate, extraction read 7.3 ps less on average and at most 0.6 ps more
 (``clknet_0_u_basis_gen.gclk_pass``, 47.8 and 48.4 ps). The placement estimate of the same database read at most
 7.2 ps under extraction over its 35 nets at 40 ps or more. The worst clock net on extraction is
-``clknet_2_0_0_u_acc_to_fp32.gclk_convert`` at 57.5 ps, and the port net ``core_clk`` reads 56 ps.
+``clknet_2_0_0_u_acc_to_fp32.gclk_convert`` at 57.5 ps, and the port net ``core_clk`` reads 56.8 ps.
 
 Sign-off
 --------
@@ -111,7 +111,10 @@ passed with the die area (26,992 um2 against at most 26,992) and 144,483 lane-cy
 
 Every own check of ``make checks-3.0`` passed: scan shift through the 16 chains, X-propagation on the patched RTL,
 SLVT share, the top's M7 tracks, pin edges, clock-tree slew, clock insertion, the views and a top reading them, and
-the skew tolerance between the clock pins.
+the skew tolerance between the clock pins. The derivative's views now include ``func`` at TT and ``shift`` at SS, TT
+and FF, and ``make check-views`` was given those models: rerun after that change, ``make checks-3.0`` passed again,
+with 386 delay arcs of the extra models in the order FF below TT below SS, and ``make test-checks`` saw the check
+fail on a TT model that carries the SS delays.
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,8 @@ check-clock-insertion:
 # The hand-off views agree on pins, carry every arc, and the FF model is faster than the SS one
 check-views:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/checks/check_views.py $(VIEWS_DIR) dpd $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECKS_DIR)/views.log
+	@python3 scripts/checks/check_views.py $(VIEWS_DIR) dpd $(SIGNOFF_CONFIG) $(if $(VIEW_EXTRA_MODELS),--extra $(VIEW_EXTRA_MODELS)) \
+	  2>&1 | tee $(CHECKS_DIR)/views.log
 
 # The views as a chip top reads them: port slack through the models against the flat run at SS
 # and FF, and the abstract's pins and free M7 tracks in a top floorplan

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Consistency of the hand-off views of the routed block.
 
-Usage: check_views.py VIEWS_DIR [DESIGN] [CONFIG]
+Usage: check_views.py VIEWS_DIR [DESIGN] [CONFIG] [--extra MODEL ...]
 
 Reads the abstract (DESIGN.lef), the routed netlist (DESIGN.v), the pin order (DESIGN.pins) and the
 SS and FF timing models (DESIGN_ss.lib, DESIGN_ff.lib), and fails unless
@@ -13,6 +13,8 @@ SS and FF timing models (DESIGN_ss.lib, DESIGN_ff.lib), and fails unless
 - each model has the clock-tree insertion of both clocks, and
 - each FF clock-to-output delay, and each FF insertion, is below its SS twin: a fast model that
   carries the slow corner's delays hides hold misses at the top.
+Each extra model (tt, shift_ss, shift_tt, shift_ff, as DESIGN_MODEL.lib) must exist, name the same pins,
+carry both clocks' insertion, and order its delays by corner within its mode: FF below TT below SS.
 Each finding is printed as 'views: FAIL ...'; the last line is 'views: PASS' or 'views: FAIL'.
 """
 
@@ -229,13 +231,61 @@ def expand_pin_list(text, bus, bits):
     return expand(bus, first, last) if first != last else [f"{bus}[{first}]"]
 
 
+def compare_delays(slow_name, slow, fast_name, fast):
+    compared = 0
+    for key, value in sorted(slow.items()):
+        name, related, kind = key
+        if kind not in ("rising_edge", "max_clock_tree_path", "min_clock_tree_path"):
+            continue
+        source = related or "its own port"
+        if key not in fast or value is None or fast[key] is None:
+            fail(f"{fast_name} model has no {kind} arc of {name} from {source}")
+            continue
+        compared += 1
+        if not fast[key] < value:
+            fail(f"{fast_name} {kind} of {name} from {source} is {fast[key]:.1f} ps, not below {slow_name}'s {value:.1f} ps")
+    return compared
+
+
+def check_extra(views, design, supplies, reference, extra, func):
+    modes = {"func": dict(func)} if "tt" in extra else {}
+    for model in extra:
+        path = views / f"{design}_{model}.lib"
+        if not path.is_file():
+            fail(f"{path} is missing")
+            continue
+        pins, arcs = liberty_model(path, design, supplies)
+        for pin in sorted(set(reference) ^ set(pins)):
+            fail(f"{pin} is in only one of the netlist and the {model} model")
+        for clock in sorted(CLOCKS):
+            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                if arcs.get((clock, "", kind)) is None:
+                    fail(f"{model} model: {clock} has no {kind}")
+        mode, _, corner = model.rpartition("_")
+        modes.setdefault(mode or "func", {})[corner.upper()] = arcs
+    compared = 0
+    for mode, corners in modes.items():
+        order = [corner for corner in ("SS", "TT", "FF") if corner in corners]
+        for slow, fast in zip(order, order[1:]):
+            compared += compare_delays(f"{mode} {slow}", corners[slow], f"{mode} {fast}", corners[fast])
+    return compared
+
+
 def main():
-    if len(sys.argv) not in (2, 3, 4):
+    arguments = sys.argv[1:]
+    extra = []
+    if "--extra" in arguments:
+        extra = arguments[arguments.index("--extra") + 1:]
+        arguments = arguments[:arguments.index("--extra")]
+        if not extra:
+            print(__doc__)
+            return 2
+    if len(arguments) not in (1, 2, 3):
         print(__doc__)
         return 2
-    views = Path(sys.argv[1])
-    design = sys.argv[2] if len(sys.argv) >= 3 else "dpd"
-    exempt = exemptions(Path(sys.argv[3] if len(sys.argv) == 4 else "signoff/dpd.toml"))
+    views = Path(arguments[0])
+    design = arguments[1] if len(arguments) >= 2 else "dpd"
+    exempt = exemptions(Path(arguments[2] if len(arguments) == 3 else "signoff/dpd.toml"))
     files = {name: views / name for name in (f"{design}.lef", f"{design}.v", f"{design}.pins", f"{design}_ss.lib", f"{design}_ff.lib")}
     missing = [str(path) for path in files.values() if not path.is_file()]
     if missing:
@@ -297,6 +347,9 @@ def main():
             fail(f"FF {kind} of {name} from {source} is {fast[key]:.1f} ps, not below SS's {value:.1f} ps")
     print(f"views: {len(reference)} signal pins in the netlist, LEF, pin order and both models; "
           f"{len(exempt)} pins exempt from arcs; {compared} delay arcs compared between FF and SS")
+    if extra:
+        compared = check_extra(views, design, supplies, reference, extra, {"SS": slow, "FF": fast})
+        print(f"views: extra models {', '.join(extra)}; {compared} delay arcs compared between corners")
     print("views: FAIL" if findings else "views: PASS")
     return 1 if findings else 0
 

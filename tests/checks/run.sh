@@ -103,6 +103,13 @@ sed 's/\bcoef_valid\b/coef_valid_x/' "$views/dpd.lef" >"$work/views_lef_pin/dpd.
 expect_failure views_lef_pin "coef_valid is in the netlist but not in the LEF" \
   scripts/checks/check_views.py "$work/views_lef_pin"
 
+# An extra TT model that carries the slow delays
+mkdir -p "$work/views_slow_tt"
+cp "$views"/dpd.lef "$views"/dpd.v "$views"/dpd.pins "$views"/dpd_ss.lib "$views"/dpd_ff.lib "$work/views_slow_tt/"
+sed 's/^library (dpd_ss)/library (dpd_tt)/' "$views/dpd_ss.lib" >"$work/views_slow_tt/dpd_tt.lib"
+expect_failure views_slow_tt "not below func SS" scripts/checks/check_views.py "$work/views_slow_tt" dpd signoff/dpd.toml \
+  --extra tt
+
 # Views read by a top, at SS: a fast clock-to-output arc in the model, an M7 obstruction on a free track,
 # and an OCV guard file without coef_ready
 for case in views_top_arc views_top_m7 views_top_guard; do
