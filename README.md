@@ -245,7 +245,9 @@ Open at 3.0:
 
 - The clean-checkout release run (`make signoff`, then `signoff run signoff/dpd_lanes3.toml --release`) has not been
   made, so the run's length and peak memory are not known. Run in series, the chains add up to about 5.5 hours; side
-  by side with one detailed route at a time, about 4 hours are expected. Start it early in a session. Where it can't
+  by side with one detailed route at a time, about 4 hours are expected. Start it early in a session, as
+  `scripts/watch_memory.sh build/release_memory.log make signoff`, which prints the run's wall time and the machine's
+  peak memory in use from samples every 10 s. Where it can't
   run side by side, run the chains in this order, each to its end, so that a stop loses at most one chain: 3.0 (`make
   signoff-3.0`, about 2.3 hours from synthesis), then 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 2.0
   (`make signoff-2.0`).
