@@ -369,7 +369,9 @@ grade-synth: $(G)/design.json
 	@$(GRADE_MAKE) synth
 $(foreach stage,$(filter-out synth,$(GRADE_STAGES)),$(eval grade-$(stage): $(G)/design.json $(B)/2_4_pins.odb ; \
   @$$(GRADE_MAKE) $(stage)))
-grade: grade-gds grade-views
+# One make builds both goals, so that the stages they share are built once even under -j
+grade: $(G)/design.json $(B)/2_4_pins.odb
+	@$(GRADE_MAKE) gds views
 
 # Sign-off of the grade, with release 1.0's die and pins frozen, then every own check on its layout
 signoff-2.0: grade
@@ -432,7 +434,9 @@ lanes3-synth: $(L3)/design.json
 	@$(LANES3_MAKE) synth
 $(foreach stage,$(filter-out synth,$(LANES3_STAGES)),$(eval lanes3-$(stage): $(L3)/design.json $(B)/2_4_pins.odb ; \
   @$$(LANES3_MAKE) $(stage)))
-lanes3: lanes3-gds lanes3-views
+# One make builds both goals, so that the stages they share are built once even under -j
+lanes3: $(L3)/design.json $(B)/2_4_pins.odb
+	@$(LANES3_MAKE) gds views
 
 # Sign-off of the derivative, with release 1.0's ports and pin order frozen, then every own check on its
 # layout, the tolerance of its clock pins to skew among them
