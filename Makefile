@@ -373,8 +373,9 @@ $(foreach stage,$(filter-out synth,$(GRADE_STAGES)),$(eval grade-$(stage): $(G)/
 grade: $(G)/design.json $(B)/2_4_pins.odb
 	@$(GRADE_MAKE) gds views
 
-# Sign-off of the grade, with release 1.0's die and pins frozen, then every own check on its layout
-signoff-2.0: grade
+# Sign-off of the grade, with release 1.0's die and pins frozen, then every own check on its layout. The
+# frozen table compares the grade with release 1.0's final database, so that is built first.
+signoff-2.0: grade $(B)/6_final.odb
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd_1000.toml --out build/signoff_1000 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-2.0 || status=1; \
@@ -439,8 +440,9 @@ lanes3: $(L3)/design.json $(B)/2_4_pins.odb
 	@$(LANES3_MAKE) gds views
 
 # Sign-off of the derivative, with release 1.0's ports and pin order frozen, then every own check on its
-# layout, the tolerance of its clock pins to skew among them
-signoff-3.0: lanes3
+# layout, the tolerance of its clock pins to skew among them. The frozen table compares the derivative with
+# release 1.0's final database, so that is built first.
+signoff-3.0: lanes3 $(B)/6_final.odb
 	@status=0; \
 	$(SIGNOFF) run signoff/dpd_lanes3.toml --out build/signoff_lanes3 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-3.0 || status=1; \
