@@ -482,10 +482,14 @@ clock-report: $(CLOCK_ODB)
 # checks, then the ECO releases 1.1 and 1.2 built on it; the 1,000 MHz grade; the three-lane derivative.
 # The own checks run whatever the verdict, and the target fails if any chain fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# Each sign-off run of the chains uses 5 cores: at its default of every core one run held 12 to 15 GB, and three
+# side by side ran the 48 GiB machine out of memory (the kernel killed a routing check's openroad).
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHAIN_CORES := 5
 .PHONY: signoff-1.0
 signoff:
-	@$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-2.0 signoff-3.0
+	@$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-2.0 signoff-3.0 \
+	  SIGNOFF_FLAGS="-j $(SIGNOFF_CHAIN_CORES) $(SIGNOFF_FLAGS)"
 
 signoff-1.0: $(B)/6_final.gds views
 	@status=0; \
