@@ -126,6 +126,8 @@ $(B)/5_2_grt.odb: $(B)/sums/5_2_grt
 $(eval $(call inputs,5_3_route,$(B)/5_2_grt.odb flow/route.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 # A detailed route takes 25 to 30 GB, so the sign-off's parallel chains route one at a time
 ROUTE_LOCK := build/route.lock
+# A sign-off run takes 12 to 15 GB, so they too run one at a time (make signoff)
+SIGNOFF_LOCKED = flock build/signoff.lock $(SIGNOFF)
 $(B)/5_3_route.odb: $(B)/sums/5_3_route
 	$(call openroad_stage,flow/route.tcl,5_3_route,flock $(ROUTE_LOCK))
 
@@ -254,7 +256,7 @@ eco-1.1: $(E)/6_final.gds $(E)/views/dpd.lef
 # tolerance of the clock pins to skew, which must be at least 15 ps each way at SS and FF
 signoff-1.1: eco-1.1
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCKED) run signoff/dpd_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-1.1 || status=1; \
 	exit $$status
 
@@ -314,7 +316,7 @@ eco-1.2: $(I)/1_synth.v $(I)/6_final.gds $(I)/views/dpd.lef
 # Sign-off of the 1.2 layout against the 1.1 database and the patched sources, then every own check on it
 signoff-1.2: eco-1.2
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_id.toml --out build/signoff_id $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCKED) run signoff/dpd_id.toml --out build/signoff_id $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-1.2 || status=1; \
 	exit $$status
 
@@ -377,7 +379,7 @@ grade: $(G)/design.json $(B)/2_4_pins.odb
 # frozen table compares the grade with release 1.0's final database, so that is built first.
 signoff-2.0: grade $(B)/6_final.odb
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_1000.toml --out build/signoff_1000 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCKED) run signoff/dpd_1000.toml --out build/signoff_1000 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-2.0 || status=1; \
 	exit $$status
 
@@ -444,7 +446,7 @@ lanes3: $(L3)/design.json $(B)/2_4_pins.odb
 # release 1.0's final database, so that is built first.
 signoff-3.0: lanes3 $(B)/6_final.odb
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd_lanes3.toml --out build/signoff_lanes3 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCKED) run signoff/dpd_lanes3.toml --out build/signoff_lanes3 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-3.0 || status=1; \
 	exit $$status
 
@@ -482,18 +484,16 @@ clock-report: $(CLOCK_ODB)
 # checks, then the ECO releases 1.1 and 1.2 built on it; the 1,000 MHz grade; the three-lane derivative.
 # The own checks run whatever the verdict, and the target fails if any chain fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-# Each sign-off run of the chains uses 5 cores: at its default of every core one run held 12 to 15 GB, and three
-# side by side ran the 48 GiB machine out of memory (the kernel killed a routing check's openroad).
+# The sign-off runs hold a lock file, so that one runs at a time: one run held 12 to 15 GB, and three side by
+# side ran the 48 GiB machine out of memory (the kernel killed a routing check's openroad).
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHAIN_CORES := 5
 .PHONY: signoff-1.0
 signoff:
-	@$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-2.0 signoff-3.0 \
-	  SIGNOFF_FLAGS="-j $(SIGNOFF_CHAIN_CORES) $(SIGNOFF_FLAGS)"
+	@$(MAKE) --no-print-directory -k -j3 signoff-1.0 signoff-2.0 signoff-3.0
 
 signoff-1.0: $(B)/6_final.gds views
 	@status=0; \
-	$(SIGNOFF) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCKED) run signoff/dpd.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
