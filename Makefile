@@ -126,7 +126,7 @@ $(B)/5_2_grt.odb: $(B)/sums/5_2_grt
 $(eval $(call inputs,5_3_route,$(B)/5_2_grt.odb flow/route.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 # A detailed route takes 25 to 30 GB, so the sign-off's parallel chains route one at a time
 ROUTE_LOCK := build/route.lock
-# A sign-off run takes 12 to 15 GB, so they too run one at a time (make signoff)
+# A sign-off run's routing check alone holds 8 to 14 GB, so sign-off runs too go one at a time (make signoff)
 SIGNOFF_LOCKED = flock build/signoff.lock $(SIGNOFF)
 $(B)/5_3_route.odb: $(B)/sums/5_3_route
 	$(call openroad_stage,flow/route.tcl,5_3_route,flock $(ROUTE_LOCK))
@@ -484,8 +484,8 @@ clock-report: $(CLOCK_ODB)
 # checks, then the ECO releases 1.1 and 1.2 built on it; the 1,000 MHz grade; the three-lane derivative.
 # The own checks run whatever the verdict, and the target fails if any chain fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-# The sign-off runs hold a lock file, so that one runs at a time: one run held 12 to 15 GB, and three side by
-# side ran the 48 GiB machine out of memory (the kernel killed a routing check's openroad).
+# The sign-off runs hold a lock file, so that one runs at a time: three side by side ran the 48 GiB machine out
+# of memory (the kernel killed a routing check's openroad).
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-1.0
 signoff:

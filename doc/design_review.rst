@@ -248,9 +248,13 @@ Review of the three-lane derivative
      - high
      - The three independent chains (1.0 to 1.2, 2.0, and 3.0) run side by side with at most one detailed route at a
        time, and the derivative's route memory is measured at its first routed layout.
-     - The release record gives the run's length and the peak memory of each route. The release run is not yet run.
-       ``make signoff`` runs the three chains side by side, and the route stage holds a lock file so that one detailed
-       route runs at a time. The derivative's first detailed route peaked at 27,094.75 MB by the router's report and
+     - The release record gives the run's length and the peak memory of each route. ``make signoff`` runs the three
+       chains side by side, and the route stage holds a lock file so that one detailed route runs at a time. In the
+       release run (release 3.0 record) the routes peaked at 26,876.66, 24,576.27 and 24,154.56 MB by the router's
+       report (derivative, grade, 1.0) and the machine at 32.0 GiB with a route and a sign-off run side by side; three
+       sign-off runs side by side ran it out of memory, so the sign-off runs now hold a lock file too. The run took
+       4 hours 32 minutes, about one hour of it lost to three defects of ``make signoff`` that it found and that were fixed;
+       it has not yet run in one piece with the fixes. The derivative's first detailed route peaked at 27,094.75 MB by the router's report and
        26.5 GiB of resident memory (first routed layout record of the derivative), and its second at 27,120.69 MB
        (clock-tree closure record of the derivative).
    * - DR-21
@@ -265,7 +269,7 @@ Review of the three-lane derivative
        ``make signoff`` runs). On the first routed layout it passed: ``axi_clk`` may arrive 50.3 ps late or 29.8 ps
        early at FF and 104.4 or 72.8 ps at SS (first routed layout record of the derivative). On the signed-off
        layout it passed with 50.4 ps late and 28.3 ps early at FF, 103.8 and 70.7 ps at SS (clock-tree closure record
-       of the derivative).
+       of the derivative), and again with the same figures in the release run (release 3.0 record).
    * - DR-22
      - The top's ``LANES`` defaulted to 2 and synthesis set 3 only on its command line. The sign-off's bench can't
        override a parameter, so with only the version field patched the bench, coverage and mutants would run two
@@ -278,7 +282,8 @@ Review of the three-lane derivative
        On the RTL it does (``signoff run signoff/dpd_lanes3.toml --only lock,design,bench``, first placement record of
        the derivative), and on the routed netlist, whose ``gatesim`` passed 20 of 20 with the workload printing
        ``gram_lanes 3`` and 48,161 Gram cycles (first routed layout record of the derivative), and again 20 of 20 on
-       the signed-off layout (clock-tree closure record of the derivative).
+       the signed-off layout (clock-tree closure record of the derivative) and in the release run (release 3.0
+       record).
    * - DR-23
      - The pin script fixes the order of the stream, coefficient and clock groups only. The pin placer orders the 106
        ``s_axi_*`` pins and the scan pins, so on a 207 um south edge and another netlist their order would differ
@@ -287,8 +292,9 @@ Review of the three-lane derivative
      - The derivative places each edge's pins in release 1.0's order at the same fractions of the new edge, on the
        pin layer's tracks.
      - The derivative's sign-off ``frozen`` check of ``ports`` and ``pin_order`` against the release 1.0 layout. It
-       passed on the first routed layout and on the signed-off layout with 0 changes of either (first routed layout
-       and clock-tree closure records of the derivative). The pin stage checks
+       passed on the first routed layout, on the signed-off layout and in the release run, against that run's own
+       release 1.0 layout, with 0 changes of either (first routed layout, clock-tree closure and release 3.0
+       records). The pin stage checks
        each edge's order itself and stops on a difference. At the derivative's first floorplan it placed 102, 44 and 143
        pins on the west, east and south edges in release 1.0's order, at most 0.024 um from their fractions (first
        synthesis, floorplan and placement record of the derivative). ``make test-pins-3.0`` shows the stage stopping
@@ -301,5 +307,5 @@ Review of the three-lane derivative
      - The derivative's workload run and the throughput goal of its sign-off (``gram_lane_cycles`` at most 150,000).
        The workload on the RTL gives 48,161 Gram cycles, 94 passes and the conversion, at three lanes: 144,483
        lane-cycles (first placement record of the derivative). The sign-off's ``goals`` check passed on the first
-       routed layout and on the signed-off layout, ``gram_lane_cycles`` 144,483 against 150,000 (clock-tree closure
-       record of the derivative).
+       routed layout, on the signed-off layout and in the release run, ``gram_lane_cycles`` 144,483 against 150,000
+       (clock-tree closure and release 3.0 records).

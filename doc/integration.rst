@@ -760,7 +760,9 @@ Balance your trees to the derivative's own register means in the table below, an
 tolerance window of the FF column, the narrower one. The constraints, the port budgets and the 80 ps clock-path slew
 limit are those of the 850 MHz block (sections Port budgets and Clocks). The figures come from the derivative's
 sign-off run with ``--record`` and ``make checks-3.0`` on the same layout (clock-tree closure record of the
-derivative).
+derivative). The release 3.0 run rebuilt that layout from synthesis on a clean checkout into a byte for byte equal
+final database, and its sign-off and checks gave the same figures (release 3.0 record), so the tables hold for the
+released views.
 
 .. list-table:: Release 3.0, clocks and timing (clock-tree closure run of the derivative)
    :header-rows: 1

@@ -27,3 +27,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-25-lanes3-first-route,2026-12-25,227388f,3,signoff,37.1,0.0,5.5,0,0,26268.2,53.7,80109,three-lane derivative first routed layout; SIGNOFF FAIL 29 passed and record failed (no row yet); every own check passed; ECO stage swapped one clock driver (83.0 ps); clock slew 79.4 ps; core_clk skew 50.7 ps SS; FF skew tolerance 50.3 ps late and 29.8 ps early; route peak 27.1 GB
 2026-12-25-lanes3-closure-grt,2026-12-25,5dc57df,3,grt,1.4,0.0,15.0,0,,26268.2,53.7,80120,three-lane derivative rebuilt from the tree stage; clock slew judged on a global route (3 SLVT swaps and 2 second drivers) and branch trim (24 changes); hold is FF; went on to detailed routing
 2026-12-25-lanes3-closure,2026-12-25,5dc57df,3,signoff,47.9,0.0,4.3,0,0,26268.2,53.7,80120,three-lane derivative signed off; SIGNOFF PASS 29 with --record; every own check passed; ECO stage swapped nothing; clock slew 57.5 ps SS; core_clk skew 38.2 ps SS and 22.8 ps FF; FF skew tolerance 50.4 ps late and 28.3 ps early; route 43 min 9 s peak 27.1 GB; 818 router rule markers all at tile edges
+2026-12-25-release-3.0,2026-12-25,b190811,3,signoff,47.9,0.0,4.3,0,0,26268.2,53.7,80120,clean checkout make signoff of every release in 4 h 32 min at commits afe3683 to b190811 (three make defects found and fixed: double route; frozen reference not built; three sign-off runs out of memory); 1.0 PASS 29 DEF equal to release; 1.1 PASS 30; 1.2 PASS 30; 2.0 killed routing check then PASS 30 by make signoff-2.0; 3.0 PASS 30 and PASS 30 with --release; every own check passed; derivative final odb byte-equal to the closure layout; routes 42:21 26.9 GB / 39:15 24.6 GB / 41:09 24.2 GB

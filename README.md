@@ -8,7 +8,8 @@ sends 32 complex coefficients out on a valid/ready port. It is one flat block, `
 SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is implemented again from synthesis in
 the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is the same block at
 `LANES` = 3 and 850 MHz in an outline of its own, with release 1.0's ports on the same edges in the same order
-(`make lanes3`); it is signed off, and its clean-checkout release run is still to be made.
+(`make lanes3`); it is signed off, in the clean-checkout release run of every release
+(`runs/2026-12-25-release-3.0.rst`).
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -90,12 +91,14 @@ The derivative's routed layout without its supply grid (`make lanes3-picture`).
 Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own. Its layout, rebuilt from the tree
 stage with the closure of `runs/2026-12-25-lanes3-closure.rst` (commit 5dc57df), gave SIGNOFF PASS with
 `signoff run signoff/dpd_lanes3.toml --record` (29 passed, record rows written), and every own check of
-`make checks-3.0` passed. Its placement is that of `runs/2026-12-25-lanes3-first-placement.rst`. The release run from
-a clean checkout has not been made.
+`make checks-3.0` passed. Its placement is that of `runs/2026-12-25-lanes3-first-placement.rst`. The release run of
+`runs/2026-12-25-release-3.0.rst` rebuilt it from synthesis on a clean checkout into a final database byte for byte
+equal to that layout's, and gave SIGNOFF PASS (30 passed, `frozen` against that run's release 1.0 layout) and SIGNOFF
+PASS with `--release`; every own check passed. The figures below therefore hold for both runs.
 
 | Target | Specification | Three-lane derivative | 850 MHz (1.2) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 passed, with `--record` | PASS |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed in the release run, and PASS with `--release` | PASS |
 | Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +47.9 ps worst over func and shift, SS, TT and FF | +41.5 ps |
 | Hold at SS and FF | >= 0 | +4.3 ps (FF), +14.4 ps (SS) | +7.5 ps |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
@@ -111,9 +114,23 @@ a clean checkout has not been made.
 | Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.35% |
 | Views read by a top | within 8 ps of flat timing | +7.1 ps worst (SS setup) | +7.3 ps |
 | Power at TT, workload | | 81.6 mW: clock 7.5, sequential 10.6, combinational 9.8, macros 53.7 | 79.8 mW |
-| Detailed route | one at a time in 48 GiB | 43 min 9 s, peak 27.1 GB (router) | 25.2 GB |
+| Detailed route | one at a time in 48 GiB | 42 min 21 s, peak 26.9 GB (router), release run | 25.2 GB |
 
 ## Release
+
+Release 3.0, the three-lane derivative, is commit RELEASE30, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
+checkout with `build/` linked to an empty folder, `make signoff` rebuilt every release. Release 1.0's final DEF is
+byte for byte release 1.0's, the 1.1 layout and the grade's routed and final databases are those of the release 2.0
+run, and the derivative's final database is that of its signed-off layout (commit 5dc57df). Sign-off gave SIGNOFF
+PASS on `signoff/dpd.toml` (29 passed), `signoff/dpd_eco.toml` (30), `signoff/dpd_id.toml` (30) and
+`signoff/dpd_lanes3.toml` (30), and every own check passed on all five layouts. The grade's first sign-off failed when
+the kernel, out of memory with three sign-off runs side by side, killed its routing check; `make signoff-2.0` on the
+same build then gave SIGNOFF PASS (30 passed). The run found three defects of `make signoff`, each seen only from an
+empty build, and they were fixed while it went on (commits 72decf8, 9b3e529 and b190811): the grade and the derivative
+started their route twice, their sign-offs did not wait for release 1.0's final database, and the sign-off runs now
+take a lock, as the detailed routes do. Then `signoff run signoff/dpd_lanes3.toml --release` on that build gave
+SIGNOFF PASS (30 passed) with nothing held open. The derivative's views are in `build/dpd_lanes3/views/` after `make
+lanes3`.
 
 Release 2.0, the 1,000 MHz grade, is commit 52959e0, recorded in `runs/2026-12-25-release-2.0.rst`. In a clean
 checkout with `build/` linked to an empty folder, `make signoff` rebuilt release 1.0 with a DEF byte for byte equal to
@@ -232,32 +249,35 @@ Open at 2.0:
   routing check rejects by checking at three tile sizes (release 2.0 record). The grade's second layout has 961 of the
   same kind, all at tile edges; those were counted, not examined one by one.
 
-Done for 3.0 (the three-lane derivative): its locked limits with the die area as a goal, `ID` and `LANES` patches
+Closed at 3.0 (the three-lane derivative): its locked limits with the die area as a goal, `ID` and `LANES` patches
 (`patches/3.0`), its configuration with release 1.0's ports and pin order frozen, its stages in `build/dpd_lanes3`
 (`make lanes3-STAGE`) with its hooks in `flow/lanes3`, its plan section, review rows DR-20 to DR-24, its views
 (`func` and `shift` timing models at SS, TT and FF) and its integration notes, and the records of its first
 placement, first routed layout and clock-tree closure. The tree stage now meets the clock-path slew by itself, judged
 on a global route of its own placement (57.5 ps at SS on extraction, no ECO swap), and trims the branch balance, which
 took `core_clk` skew at the registers from 50.7 to 38.2 ps at SS. The layout gave SIGNOFF PASS with `--record`, with
-every own check passing.
+every own check passing, and the clean-checkout release run rebuilt it byte for byte from synthesis and signed it off,
+with `--release` too.
 
 Open at 3.0:
 
-- The clean-checkout release run (`make signoff`, then `signoff run signoff/dpd_lanes3.toml --release`) has not been
-  made, so the run's length and peak memory are not known. Run in series, the chains add up to about 5.5 hours; side
-  by side with one detailed route at a time, about 4 hours are expected. Start it early in a session, as
-  `scripts/watch_memory.sh build/release_memory.log make signoff`, which prints the run's wall time and the machine's
-  peak memory in use from samples every 10 s. Where it can't
-  run side by side, run the chains in this order, each to its end, so that a stop loses at most one chain: 3.0 (`make
-  signoff-3.0`, about 2.3 hours from synthesis), then 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 2.0
-  (`make signoff-2.0`).
+- `make signoff` with all three of its fixes has not run from an empty build in one piece. The release run took
+  4 hours 32 minutes, about one hour of it lost to the defects; with one detailed route and one sign-off run at a time, about
+  4 hours are expected, the three routes in series (about 2 hours 5 minutes) being most of it. The machine's memory
+  in use reached 32.0 GiB with one route and one sign-off run side by side (release 3.0 record). Start it early in a
+  session, as `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by side, run
+  the chains in this order, each to its end: 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 3.0 (`make
+  signoff-3.0`), then 2.0 (`make signoff-2.0`); the last two need release 1.0's final database.
 - The trim balances branch means on the global-route estimate, which reads branches 29 to 43 ps late against
-  extraction, so extracted branch means still spread over about 30 ps. The tree stage takes about 20 minutes, 12 of
-  them in eight global routes.
+  extraction, so extracted branch means still spread over about 30 ps. The tree stage takes about 15 to 20 minutes,
+  most of it in eight global routes.
 - The tap register is a fixed array because the placer's fence regions diverge here (GPL-0307). The broadcast nets
   are 11 um longer than at two lanes, while the farthest lane's column nets are as long as lane 1's were.
 - The router's rule check over the derivative layout reports 818 markers of the five rules seen before, all within
   100 nm of the checker's tile edges; they were counted, not examined one by one.
+- Hold inside the derivative is +4.3 ps at FF (a capture macro's write data), with the 8 ps uncertainty in. Hold
+  inside the block under a top's own clock drive and parasitics was not measured: `check-views-top` compares a top's
+  view-based timing with flat timing at the ports only.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
 failing test.
@@ -316,7 +336,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make ci-lanes3` | the derivative's `lock`, its flow through global placement and scan stitching, its floorplan check and `signoff run --early` |
 | `make test-id-3.0` | the derivative configuration's `gatesim` on the 1.2 netlist, which must fail on the `ID` read |
 | `make test-pins-3.0` | the derivative's pin stage on a copy of release 1.0's pins with two south pins crowded onto one track, which must stop on the order check (`tests/pins/run.sh`) |
-| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks, in three chains side by side: release 1.0, then the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the 1,000 MHz grade (`make signoff-2.0`); the three-lane derivative (`make signoff-3.0`). The route stage holds `build/route.lock`, so one detailed route runs at a time. The checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from a clean checkout to GDS, the full `signoff run` and the project's own checks, in three chains side by side: release 1.0, then the 1.1 ECO (`make signoff-1.1`) and the 1.2 ECO (`make signoff-1.2`); the 1,000 MHz grade (`make signoff-2.0`); the three-lane derivative (`make signoff-3.0`). The route stage holds `build/route.lock` and each sign-off run `build/signoff.lock`, so one detailed route and one sign-off run go at a time; the grade's and the derivative's sign-offs wait for release 1.0's final database, which their frozen tables read. The checks run whatever the verdict; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The ECO stages run these scripts, which can also be called alone:
 
