@@ -118,7 +118,7 @@ PASS with `--release`; every own check passed. The figures below therefore hold 
 
 ## Release
 
-Release 3.0, the three-lane derivative, is commit RELEASE30, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
+Release 3.0, the three-lane derivative, is commit 5db5b2b, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
 checkout with `build/` linked to an empty folder, `make signoff` rebuilt every release. Release 1.0's final DEF is
 byte for byte release 1.0's, the 1.1 layout and the grade's routed and final databases are those of the release 2.0
 run, and the derivative's final database is that of its signed-off layout (commit 5dc57df). Sign-off gave SIGNOFF
