@@ -100,8 +100,11 @@ module coef_out (
     end
   end
 
+  // The index and data registers take the registered reset alone: only the one-bit
+  // handshake registers above sample the synchronizer's asynchronous edge, so an edge
+  // that meets it leaves either the old coefficient intact or no valid coefficient.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       coef_index <= '0;
       coef_i <= '0;
       coef_q <= '0;

@@ -82,14 +82,10 @@ module sequencer (
     if (rst) begin
       state <= IDLE;
       arm <= 1'b0;
-      adapt_done <= 1'b0;
-      adapt_error <= 1'b0;
       start_rejected <= 1'b0;
     end else begin
       state <= state_next;
       arm <= start_req && state == IDLE;
-      adapt_done <= state == OUTPUT && coef_empty;
-      adapt_error <= state == SOLVE && pivot_error;
       start_rejected <= start_req && state != IDLE;
     end
   end
@@ -106,6 +102,11 @@ module sequencer (
       run_delay2 <= cfg_delay2;
     end
   end
+
+  // The outcome of an adaptation, in the cycle whose edge takes state to IDLE: the status
+  // register sets DONE or PIVOT_ERROR and counts at the same edge at which BUSY falls
+  assign adapt_done = state == OUTPUT && coef_empty;
+  assign adapt_error = state == SOLVE && pivot_error;
 
   assign phase = state;
   assign busy = state != IDLE;

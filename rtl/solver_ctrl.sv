@@ -281,7 +281,9 @@ module solver_ctrl (
   logic pivot_bad;
   logic pivot_stop;
 
-  assign pivot_bad = pivot[30:23] == 8'd0 || pivot[30:23] == 8'hff || pivot[31];
+  // A pivot fails when its sign is set or its biased exponent is below 3 or above 251: outside
+  // 2**-124 .. 2**125 the reciprocal square root's Newton steps would flush or overflow
+  assign pivot_bad = pivot[30:23] < 8'd3 || pivot[30:23] > 8'd251 || pivot[31];
   assign pivot_stop = pivot_bad && ((state == FINISH && count == 7'd1) || rsqrt_start);
 
   // Issue and read decode

@@ -842,14 +842,18 @@ module control_tb;
   task automatic test_status_collision();
     $display("control: DONE clear swept across the end of an adaptation");
     capture_length = 20;
-    gram_length = 20;
-    for (int offset = 170; offset < 240; offset++) begin
-      write_expect(ADDR_CTRL, 32'd1, OKAY);
-      wait_phase(3'd3);
-      #(offset * CORE_PERIOD / 2);
-      write_expect(ADDR_STATUS, 32'h0000_0100, OKAY);
-      wait_phase(3'd0);
-      write_expect(ADDR_STATUS, 32'h0000_0100, OKAY);
+    // axi_clk is core_clk halved, so a register write lands on core cycles of one parity:
+    // Gram phases of 20 and 21 cycles put the end of the adaptation on both
+    for (int extra = 0; extra < 2; extra++) begin
+      gram_length = 20 + extra;
+      for (int offset = 170; offset < 240; offset++) begin
+        write_expect(ADDR_CTRL, 32'd1, OKAY);
+        wait_phase(3'd3);
+        #(offset * CORE_PERIOD / 2);
+        write_expect(ADDR_STATUS, 32'h0000_0100, OKAY);
+        wait_phase(3'd0);
+        write_expect(ADDR_STATUS, 32'h0000_0100, OKAY);
+      end
     end
     $display("control: %0d clears met the setting of DONE", collisions);
     if (collisions == 0) begin
