@@ -40,8 +40,18 @@ for {set offset 0} {$rows == 0} {incr offset} {
   }
 }
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows)" \
-  $cell_area $macro_area $core_width $core_height $rows]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core at %.0f%% %.2f x %.2f um (%d rows)" \
+  $cell_area $macro_area [expr {100 * $core_utilization}] $core_width $core_height $rows]
+
+# Keep the released outline of this lane count
+if {![dict exists $released_outline $::env(LANES)]} {
+  error "floorplan: no released outline for LANES=$::env(LANES)"
+}
+lassign [dict get $released_outline $::env(LANES)] sites rows
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: released core %.2f x %.2f um (%d rows), starting utilization %.2f%%" \
+  $core_width $core_height $rows [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Or keep a released layout's core, where one is named
 set released [outline_source]

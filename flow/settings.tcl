@@ -5,6 +5,9 @@ source flow/platform.tcl
 # Floorplan
 set core_utilization 0.52
 set aspect_ratio 1.6
+# Released core outlines by lane count, in sites and rows: each was sized at its configuration's
+# first floorplan and is now part of its limits, so a later synthesis never moves the die
+set released_outline {2 {3600 452} 3 {3785 476}}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
