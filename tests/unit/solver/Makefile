@@ -10,11 +10,13 @@ SOURCES := $(ROOT)/rtl/dpd_pkg.sv $(ROOT)/rtl/solver_ctrl.sv $(ROOT)/rtl/fp32_fm
 	$(ROOT)/tests/unit/fma/ICGx2_ASAP7_75t_L.sv solver_tb.sv
 SOLVED := random:1 random:2 random:3 flat:4 signed_zeros:5 overflow:6
 FAILING := zero negative infinite_loading nan_loading infinite_diagonal subnormal
+LOADINGS := 00800000 00FFFFFF 01000000 01800000 7DFFFFFF 7E000000 7E800000 7F000000 7F7FFFFF
+RANGE := small_pivot large_pivot
 DROP := 25
 
-.PHONY: all cases bench run restart negative timing clean
+.PHONY: all cases bench run restart negative range timing clean
 
-all: run restart negative
+all: run restart negative range
 
 # Reference solutions, checked against the C model as they are written
 $(BUILD)/solver_ref: solver_ref.c $(MODEL)/fp32.c $(MODEL)/gram.c $(MODEL)/solver.c $(MODEL)/front_end.c
@@ -27,8 +29,11 @@ cases: $(BUILD)/solver_ref
 	  name=$${entry%%:*}; seed=$${entry##*:}; \
 	  $(BUILD)/solver_ref $(BUILD)/cases/$$name$$seed $$name $$seed || exit 1; \
 	done
-	@for name in $(FAILING); do \
+	@for name in $(FAILING) $(RANGE); do \
 	  $(BUILD)/solver_ref $(BUILD)/cases/$$name $$name 1 || exit 1; \
+	done
+	@for word in $(LOADINGS); do \
+	  $(BUILD)/solver_ref $(BUILD)/cases/loading_$$word loading 0x$$word || exit 1; \
 	done
 
 $(BUILD)/obj/Vsolver_tb: $(SOURCES)
@@ -86,6 +91,34 @@ negative: cases bench
 	  grep -m1 "^FAIL" $(BUILD)/negative.log; \
 	  echo "PASS the bench rejects $$directory"; \
 	done
+
+# The pivot range cases must reject the rule of exponent 0 or 255 alone, and each bound moved by one
+RANGE_MUTANTS := old_rule low_bound_2 low_bound_4 high_bound_250 high_bound_252
+MUTANT_old_rule := s/< 8'd3 || pivot\[30:23\] > 8'd251/== 8'd0 || pivot[30:23] == 8'hff/
+MUTANT_low_bound_2 := s/< 8'd3/< 8'd2/
+MUTANT_low_bound_4 := s/< 8'd3/< 8'd4/
+MUTANT_high_bound_250 := s/> 8'd251/> 8'd250/
+MUTANT_high_bound_252 := s/> 8'd251/> 8'd252/
+
+range: $(addprefix range_mutant_,$(RANGE_MUTANTS))
+
+# Not phony, since make skips the pattern search for phony targets
+range_mutant_%: cases bench
+	rm -rf $(BUILD)/range_$*
+	mkdir -p $(BUILD)/range_$*
+	sed "/assign pivot_bad/$(MUTANT_$*)" $(ROOT)/rtl/solver_ctrl.sv > $(BUILD)/range_$*/solver_ctrl.sv
+	! cmp -s $(ROOT)/rtl/solver_ctrl.sv $(BUILD)/range_$*/solver_ctrl.sv
+	$(VERILATOR) --top-module solver_tb -Mdir $(BUILD)/range_$*/obj $(subst $(ROOT)/rtl/solver_ctrl.sv,$(BUILD)/range_$*/solver_ctrl.sv,$(SOURCES)) \
+		> $(BUILD)/range_$*/verilate.log 2>&1 || (cat $(BUILD)/range_$*/verilate.log; exit 1)
+	@rejected=""; \
+	for directory in $(addprefix $(BUILD)/cases/,$(addprefix loading_,$(LOADINGS)) $(RANGE)); do \
+	  if ! $(BUILD)/range_$*/obj/Vsolver_tb +case=$$directory > $(BUILD)/range_$*/run.log 2>&1 && \
+	     grep -q "^FAIL" $(BUILD)/range_$*/run.log; then \
+	    rejected="$$rejected $${directory##*/}"; \
+	  fi; \
+	done; \
+	if [ -z "$$rejected" ]; then echo "FAIL the range cases passed the pivot rule $*"; exit 1; fi; \
+	echo "PASS the range cases reject the pivot rule $*:$$rejected"
 
 clean:
 	rm -rf $(BUILD)

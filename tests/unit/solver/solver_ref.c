@@ -23,6 +23,8 @@ typedef struct {
 
 typedef struct {
     int error_column;
+    int pivots;
+    uint32_t pivot[UNKNOWNS];
     uint32_t w[UNKNOWNS][2];
     long operations;
 } outcome_t;
@@ -105,11 +107,14 @@ static uint64_t pack(uint32_t real, uint32_t imag)
     return ((uint64_t)imag << 32) | real;
 }
 
+static uint32_t exponent(uint32_t x)
+{
+    return (x >> 23) & 0xFF;
+}
+
 static int bad_pivot(uint32_t d)
 {
-    uint32_t exponent = (d >> 23) & 0xFF;
-
-    return exponent == 0 || exponent == 0xFF || (d >> 31);
+    return exponent(d) < 3 || exponent(d) > 251 || (d >> 31);
 }
 
 /* Factor, then forward and back substitution, in place */
@@ -119,6 +124,7 @@ static void reference_solve(image_t *image, uint32_t loading, outcome_t *out)
 
     operations = 0;
     out->error_column = -1;
+    out->pivots = 0;
     for (int j = 0; j < UNKNOWNS; j++) {
         uint32_t d = op(loading, 0x3F800000u, re(get(image, j, j)));
         for (int k = 0; k < j; k++) {
@@ -126,6 +132,8 @@ static void reference_solve(image_t *image, uint32_t loading, outcome_t *out)
             d = op(neg(re(l)), re(l), d);
             d = op(neg(im(l)), im(l), d);
         }
+        out->pivot[j] = d;
+        out->pivots = j + 1;
         if (bad_pivot(d)) {
             out->error_column = j;
             out->operations = operations;
@@ -216,6 +224,12 @@ static uint32_t next_random(void)
 static double uniform(void)
 {
     return (next_random() / 4294967296.0) * 2.0 - 1.0;
+}
+
+/* Random sign and mantissa at a given biased exponent */
+static uint32_t random_at(uint32_t biased)
+{
+    return (next_random() & 0x80000000u) | biased << 23 | (next_random() & 0x007FFFFFu);
 }
 
 static uint32_t bits(float value)
@@ -318,6 +332,8 @@ int main(int argc, char **argv)
     image_t input, final;
     uint32_t loading;
     int expect_column = -1;
+    int pivot_column = -1;
+    uint32_t pivot_exponent = 0;
 
     /* Fill unused words with noise to catch stray reads */
     for (int m = 0; m < MACROS; m++)
@@ -379,6 +395,30 @@ int main(int argc, char **argv)
         put(&input, 30, 30, pack(0x00012345u, 0));
         loading = 0;
         expect_column = 30;
+    } else if (!strcmp(name, "loading")) {
+        /* Zero Gram matrix, so that every pivot is the loading word itself, which the seed
+           argument carries. The right-hand side takes the pivot's exponent to keep w_i near 1. */
+        loading = (uint32_t)strtoul(argv[3], NULL, 0);
+        uint32_t scale = exponent(loading) < 1 ? 1 : exponent(loading) > 254 ? 254 : exponent(loading);
+        for (int i = 0; i < UNKNOWNS; i++) {
+            for (int j = i; j < RHS; j++)
+                put(&input, i, j, 0);
+            put(&input, i, RHS, pack(random_at(scale), random_at(scale)));
+        }
+        pivot_column = 0;
+        pivot_exponent = exponent(loading);
+    } else if (!strcmp(name, "small_pivot")) {
+        random_system(&input, 2.0, 19);
+        put(&input, 19, 19, pack(0x01000000u, 0));
+        loading = 0;
+        pivot_column = 19;
+        pivot_exponent = 2;
+    } else if (!strcmp(name, "large_pivot")) {
+        random_system(&input, 2.0, -1);
+        put(&input, 11, 11, pack(0x7E000000u | (next_random() & 0x007FFFFFu), 0));
+        loading = bits(0.01f);
+        pivot_column = 11;
+        pivot_exponent = 252;
     } else {
         fprintf(stderr, "unknown case %s\n", name);
         return 2;
@@ -387,7 +427,16 @@ int main(int argc, char **argv)
     outcome_t out;
     final = input;
     reference_solve(&final, loading, &out);
-    if (out.error_column != expect_column) {
+
+    /* Check the pivot exponent of a range case, and leave its outcome to the reference and C model */
+    if (pivot_column >= 0) {
+        if (out.pivots <= pivot_column || exponent(out.pivot[pivot_column]) != pivot_exponent) {
+            fprintf(stderr, "FAIL case %s: pivot %d does not have biased exponent %u\n", name, pivot_column,
+                    pivot_exponent);
+            return 1;
+        }
+        printf("case %s %s: pivot %d is %08x\n", name, argv[3], pivot_column, out.pivot[pivot_column]);
+    } else if (out.error_column != expect_column) {
         fprintf(stderr, "FAIL case %s: pivot check gave column %d, the case needs %d\n", name,
                 out.error_column, expect_column);
         return 1;
@@ -413,7 +462,11 @@ int main(int argc, char **argv)
         for (int i = UNKNOWNS - 1; i >= 0; i--)
             fprintf(file, "coef %d %08x %08x\n", i, out.w[i][0], out.w[i][1]);
     fclose(file);
-    printf("case %s seed %s: %s, %ld operations, agrees with the C model\n", name, argv[3],
-           out.error_column >= 0 ? "pivot error" : "solved", out.operations);
+    if (out.error_column >= 0)
+        printf("case %s seed %s: pivot error at column %d, %ld operations, agrees with the C model\n", name,
+               argv[3], out.error_column, out.operations);
+    else
+        printf("case %s seed %s: solved, %ld operations, agrees with the C model\n", name, argv[3],
+               out.operations);
     return 0;
 }
