@@ -88,7 +88,7 @@ The block comes in two grades and a three-lane derivative, all with the same por
 their pins, outline and lane count and differ in their clocks and in the ``ID`` value. The derivative, release 3.0, runs
 at 850 MHz with three Gram lanes where the grades have two, in an outline of its own. Its ports lie on the same edges
 and in the same order along each edge as in release 1.0, each at the same fraction of its edge, so that only the
-footprint and the pin positions change. Release 3.0 is in implementation and not yet released.
+footprint and the pin positions change. Release 3.0 is released.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ footprint and the pin positions change. Release 3.0 is in implementation and not
      - 196.56 x 124.20 um
      - 0x44504402
    * - three-lane derivative
-     - 3.0, in implementation
+     - 3.0
      - 1,176 ps
      - 2,352 ps
      - 5,000 ps
@@ -141,12 +141,14 @@ follow this rule: after a core reset, observation sample 0 is the first sample o
 observation receiver (so that the mixing sequence starts at phase 0), and reference sample ``m`` of each band belongs
 with observation sample ``2m``. A source that restarts its stream with the block's core reset meets it.
 
-When you start an adaptation, the capture starts at a sample index ``S``, which is the newest sample index of the
-three streams plus 4, rounded up to a multiple of 256. The observation captures hold decimated samples ``S + D`` to
-``S + D + 255`` and the capture of reference ``b`` holds reference samples ``S + D - d_b`` to ``S + D - d_b + 255``,
-where ``d_b`` is that band's alignment delay and ``D`` the larger of the two. The pairing therefore does not depend on the
-cycle in which you start the adaptation. The capture phase ends within 16 ``core_clk`` cycles after the last sample of
-its window is accepted, and the Gram phase starts then.
+When you start an adaptation, the capture starts at a sample index ``S``, which is the largest of the three stream
+counts plus 4, rounded up to a multiple of 256. A stream count is the number of samples accepted since the core reset,
+halved for the observation stream, so 253 on each stream give ``S`` = 512. When you write ``START``, the three counts
+must lie within 32,000 of each other, because the block compares them by their 16-bit differences. The observation
+captures hold decimated samples ``S + D`` to ``S + D + 255`` and the capture of reference ``b`` holds reference samples
+``S + D - d_b`` to ``S + D - d_b + 255``, where ``d_b`` is that band's alignment delay and ``D`` the larger of the two.
+The pairing therefore does not depend on the cycle in which you start the adaptation. The capture phase ends within
+16 ``core_clk`` cycles after the last sample of its window is accepted, and the Gram phase starts then.
 
 Coefficient port
 ----------------
@@ -247,9 +249,18 @@ The cycle counters restart at the start of each adaptation and count only cycles
 for ``STALL_CYCLES``), so host readbacks and coefficient back-pressure don't change ``GRAM_CYCLES`` or
 ``SOLVE_CYCLES``.
 
-``DONE`` is set when the last coefficient has left the port. ``PIVOT_ERROR`` is set with ``ERROR_COLUMN`` when a pivot
-fails, and the adaptation then ends with no coefficient. ``ERROR_COLUMN`` keeps its value until the next pivot error or
-core reset. ``BUSY`` is high from ``START`` until the adaptation ends.
+``BUSY`` is 1 exactly when ``PHASE`` is not 0. A ``STATUS`` read issued after the write response of a ``START`` that
+was not rejected shows ``BUSY`` until the adaptation ends. The adaptation ends at one rising edge of ``core_clk``, at
+which ``BUSY`` falls and the outcome is recorded:
+
+- After a good solve, ``DONE`` is set and ``ADAPT_COUNT`` counts. The edge is the one after the edge at which
+  coefficient 0 is taken, or one later if a window read holds the pipeline in the cycle in which coefficient 0 is
+  taken.
+- After a failed pivot, ``PIVOT_ERROR`` and ``ERROR_COLUMN`` are set, and no coefficient is sent. ``ERROR_COLUMN``
+  keeps its value until the next pivot error or core reset.
+
+A ``STATUS`` read after the end of an adaptation therefore shows ``DONE`` or ``PIVOT_ERROR`` together with ``BUSY``
+low, unless you have cleared the bit.
 
 Version field
 ~~~~~~~~~~~~~
@@ -272,7 +283,7 @@ layout and left the register untouched, so software cannot tell those two apart 
      - 0x44504421
    * - 2.0, the 1,000 MHz grade
      - 0x44504402
-   * - 3.0, the three-lane derivative (in implementation)
+   * - 3.0, the three-lane derivative
      - 0x44504403
 
 The major number stays in bits 3:0 because 1.0 already read 1 there. With the minor number in bits 7:4, the value of
@@ -293,11 +304,17 @@ For a capture macro, word ``n`` (0 to 255) reads at 0x400 + 4n. For a Gram macro
 part at 0x400 + 8n and its imaginary part at 0x404 + 8n. Each read of the window reads the macro once. The word layout
 of the Gram macros is given in the design plan. During an adaptation the contents change as the pipeline writes them,
 and during the solve a Gram word can hold an intermediate value of the factorization. After a solve, words 52 to 83
-of ``u_gram4`` hold the coefficients ``w_0`` to ``w_31`` in FP32, and words 84 to 115 hold the solver's scratch
-values.
+of ``u_gram4`` hold the coefficients ``w_0`` to ``w_31`` in FP32, and words 84 to 115 hold values that are not
+specified. Words 116 to 127 of ``u_gram4`` and 124 to 127 of ``u_gram3`` are never written, so their values are not
+specified either.
 
 Responses
 ~~~~~~~~~
+
+Every request is answered within 7 ``axi_clk`` cycles, counted from the rising edge at which it is accepted to the one
+at which ``bvalid`` or ``rvalid`` rises. A write counts from the later of its address and data, and a read that was
+accepted together with a write counts from the same edge as that write. Each cycle for which you leave the write's
+response waiting adds one to the read. The bound holds whatever ``coef_ready`` does.
 
 .. list-table::
    :header-rows: 1
@@ -358,16 +375,18 @@ running.
    :header-rows: 1
 
    * - Reset
-     - At the first clock edge after assertion
+     - At the first rising edge of the output's clock after assertion
      - While asserted and at release
    * - ``core_rst_n`` alone
-     - ``tready`` of all three streams, ``coef_valid`` and the AXI ready outputs go low
+     - ``tready`` of all three streams and ``coef_valid`` (``core_clk``), and the AXI ready outputs (``axi_clk``)
+       go low
      - any adaptation stops, every register returns to its reset value, the sample indices restart, and a transfer that
        was accepted is answered with SLVERR. ``tready`` rises at the fourth rising edge of ``core_clk`` at which
        ``core_rst_n`` is high, and the AXI ready outputs at the first rising edge of ``axi_clk`` at or after that edge. A
        transfer in the first cycle after that is handled normally.
    * - ``axi_rst_n`` alone
-     - the AXI ready outputs go low, and ``bvalid`` and ``rvalid`` go low at the next ``axi_clk`` edge
+     - the AXI ready outputs go low, and ``bvalid`` and ``rvalid`` are low from the second rising edge of
+       ``axi_clk`` after assertion
      - the AXI4-Lite slave returns to idle with nothing outstanding. A write whose request had reached the register block
        takes effect, otherwise none. Configuration, the streams and any adaptation go on. The AXI ready outputs rise at
        the fourth rising edge of ``axi_clk`` at which ``axi_rst_n`` is high.

@@ -155,8 +155,10 @@ Three 16-bit indices count the samples accepted since the core reset: ``ref1_ind
 not depend on the cycle in which the capture is armed or on the pipeline latency of the filters.
 
 When the sequencer arms the capture, the capture controller takes the largest of the three indices (compared by their
-16-bit differences, since the streams run within a few samples of each other), adds 4, and rounds up to a multiple
-of 256. This is the start index ``S``. With ``D = max(d1, d2)``:
+16-bit differences, which order them correctly while they lie within 32,767 of each other), adds 4, and rounds up to a
+multiple of 256. This is the start index ``S``. The interface specification allows the streams 32,000 samples apart
+when START is written, which leaves room for the samples that arrive before the capture is armed. With
+``D = max(d1, d2)``:
 
 - both observation captures write decimated samples ``S + D`` to ``S + D + 255`` at addresses 0 to 255, and
 - the reference capture of band ``b`` writes reference samples ``S + D - d_b`` to ``S + D - d_b + 255``.
@@ -277,7 +279,7 @@ right-hand side block of group ``g`` holds ``R(4g + s)`` at offset ``s``. Each b
 Off-diagonal blocks are numbered in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), 16 words each. The solver
 uses words 52 to 115 of ``u_gram4`` as scratch: the coefficients ``w_0`` to ``w_31`` at 52 to 83, and the unscaled
 sums of the current column at 84 to 115, by row offset. Every mapped word is therefore written only with its final
-value. The function
+value. Words 116 to 127 of ``u_gram4`` and 124 to 127 of ``u_gram3`` are not used. The function
 ``gram_addr`` in ``dpd_pkg`` gives the macro and address of an entry. A word holds the real part in bits 31:0 and the
 imaginary part in bits 63:32.
 
@@ -332,7 +334,7 @@ word of column ``j`` is replaced by ``(rinv_j, +0)``, the reciprocal square root
    column j = 0 .. 31:
        d = fma(lambda, 1.0, G(j,j).re)
        for k < j:   d = fma(-a, a, d);  d = fma(-b, b, d)
-       check d: zero, negative or exponent 255 stops the solve
+       check d: sign set, or biased exponent below 3 or above 251, stops the solve
        rinv_j = rsqrt(d)
        row i = j+1 .. 31, with (a, b) = L(i, k) and (c, e) = L(j, k):
            sr = G(j,i).re;  si = -G(j,i).im
@@ -717,7 +719,7 @@ Three-lane derivative
 ---------------------
 
 The three-lane derivative is the same block with the lane count that the specification planned, three, for an SoC
-that must adapt its predistorters faster. It is to be released as 3.0. The frozen RTL is implemented again from
+that must adapt its predistorters faster. It is release 3.0. The frozen RTL is implemented again from
 synthesis at ``LANES`` = 3 and 850 MHz, against the specification's limits, in an outline of its own. Its level is
 still ``dpd``, built in a folder of its own under the sign-off configuration ``dpd_lanes3``, and the 850 MHz releases
 and the 1,000 MHz grade keep building as released. Everything else in this plan stands: the clocks, corners, derates
