@@ -8,6 +8,8 @@ module control_tb;
   localparam int LANES = 3;
   localparam int FIRST_PUSH = 10;
   localparam int SOLVE_LENGTH = FIRST_PUSH + 3 * 31 + 1;
+  localparam int STATUS_OFFSETS = 32;
+  localparam int STATUS_LEAD = 46;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_LANES = 12'h004;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
@@ -31,7 +33,17 @@ module control_tb;
   logic axi_rst_n = 1'b0;
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
-  always #(CORE_PERIOD) axi_clk = !axi_clk;
+
+  // Start axi_clk on the first core_clk rising edge, so that every other core_clk rising edge is an axi_clk one
+  initial begin
+    #(CORE_PERIOD / 2);
+    forever begin
+      axi_clk = 1'b1;
+      #(CORE_PERIOD);
+      axi_clk = 1'b0;
+      #(CORE_PERIOD);
+    end
+  end
 
   // Resets
   logic core_rst_sync_n;
@@ -244,6 +256,8 @@ module control_tb;
   int   gram_count;
   int   solve_count;
   logic pivot_mode = 1'b0;
+  int   pivot_cycle = 20;
+  logic [4:0] pivot_column = 5'd13;
 
   always @(posedge core_clk) begin
     capture_count <= core_reset || !capture_active ? 0 : capture_count + 1;
@@ -259,8 +273,8 @@ module control_tb;
   assign push_re = {1'b0, 8'd127, 23'(solve_count)};
   assign push_im = {1'b1, 8'd120, 23'(solve_count * 7)};
   assign solve_done = solve_active && pipe_en && !pivot_mode && solve_count == SOLVE_LENGTH - 1;
-  assign pivot_error = solve_active && pipe_en && pivot_mode && solve_count == 20;
-  assign error_column = 5'd13;
+  assign pivot_error = solve_active && pipe_en && pivot_mode && solve_count == pivot_cycle;
+  assign error_column = pivot_column;
 
   // Macro outputs for the readback
   // The data is valid only in the cycle after the host read, as it would be if the
@@ -356,6 +370,75 @@ module control_tb;
     adapt_done_last = adapt_done && !core_reset;
     rb_req_last = rb_req;
     rb_grant_last = rb_grant;
+  end
+
+  // Outcome in the first cycle with BUSY low
+  // Sampled at the rising edge before the registers update, so each value is what a read
+  // request in the cycle just ended returns. A clearing STATUS write loses to the setting
+  // of a flag, so no write can excuse a clear DONE or PIVOT_ERROR here. Ends forced by a
+  // core reset are skipped.
+  logic        end_busy_last = 1'b0;
+  logic [2:0]  end_phase_last = 3'd0;
+  logic        end_reset_last = 1'b1;
+  logic [31:0] end_count_last = '0;
+  logic [4:0]  end_column_last = '0;
+  logic        done_was_clear = 1'b0;
+  logic        pivot_was_clear = 1'b0;
+  logic        first_idle_cycle;
+  logic [31:0] status_view;
+  int          ends_good = 0;
+  int          ends_failed = 0;
+  int          ends_good_cleared = 0;
+  int          ends_failed_cleared = 0;
+  int          first_idle_reads = 0;
+
+  always @(posedge core_clk) begin
+    status_view = {21'd0, u_regs.rejected_flag, u_regs.pivot_flag, u_regs.done_flag, 4'd0, busy, phase};
+    first_idle_cycle = !core_reset && core_rst_sync_n && !end_reset_last && end_busy_last && !busy;
+
+    // Check the outcome of the adaptation that just ended
+    if (first_idle_cycle && end_phase_last == 3'd4) begin
+      ends_good++;
+      ends_good_cleared += done_was_clear;
+      if (!status_view[8]) begin
+        fail($sformatf("STATUS %h in the first cycle with BUSY low after a good adaptation", status_view));
+      end
+      if (u_regs.adapt_count !== end_count_last + 32'd1) begin
+        fail($sformatf("ADAPT_COUNT %0d in the first cycle with BUSY low, expected %0d", u_regs.adapt_count,
+                       end_count_last + 32'd1));
+      end
+    end else if (first_idle_cycle && end_phase_last == 3'd3) begin
+      ends_failed++;
+      ends_failed_cleared += pivot_was_clear;
+      if (!status_view[9] || u_regs.error_column_reg !== end_column_last) begin
+        fail($sformatf("STATUS %h, ERROR_COLUMN %0d in the first cycle with BUSY low after a pivot error at %0d",
+                       status_view, u_regs.error_column_reg, end_column_last));
+      end
+      if (u_regs.adapt_count !== end_count_last) begin
+        fail("ADAPT_COUNT counted a failed adaptation");
+      end
+    end else if (first_idle_cycle) begin
+      fail($sformatf("BUSY fell in phase %0d", end_phase_last));
+    end
+
+    // Tie the flags to the read multiplexer
+    if (req_addr[11:2] == ADDR_STATUS[11:2] && u_regs.register_value !== status_view) begin
+      fail($sformatf("STATUS read value %h, flags give %h", u_regs.register_value, status_view));
+    end
+    if (first_idle_cycle && u_regs.request && !req_write && req_addr[11:2] == ADDR_STATUS[11:2]) begin
+      first_idle_reads++;
+    end
+
+    // Note whether the flags were clear during the run
+    if (busy) begin
+      done_was_clear = (done_was_clear && end_busy_last) || !u_regs.done_flag;
+      pivot_was_clear = (pivot_was_clear && end_busy_last) || !u_regs.pivot_flag;
+    end
+    end_busy_last = busy;
+    end_phase_last = phase;
+    end_reset_last = core_reset || !core_rst_sync_n;
+    end_count_last = u_regs.adapt_count;
+    end_column_last = error_column;
   end
 
   // Responses only for outstanding transfers
@@ -863,6 +946,130 @@ module control_tb;
     gram_length = 1500;
   endtask
 
+  // Poll STATUS until BUSY reads low
+  int busy_high_reads;
+  int busy_low_reads;
+  int late_polls;
+
+  task automatic poll_to_end(input logic failed, input logic [31:0] count_before);
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [1:0]  response;
+    int          polls;
+    polls = 0;
+    do begin
+      axi_read(ADDR_STATUS, value, response);
+      polls++;
+      if (response !== OKAY) begin
+        fail($sformatf("STATUS read: response %b", response));
+      end else if (value[3]) begin
+        busy_high_reads++;
+        if (value[9:8] != 2'b00) begin
+          fail($sformatf("STATUS %h: outcome set while BUSY", value));
+        end
+      end else begin
+        busy_low_reads++;
+        late_polls += polls == 1;
+        if (!value[8] && !value[9]) begin
+          fail($sformatf("STATUS %h: BUSY low with neither DONE nor PIVOT_ERROR", value));
+        end else if (value !== (failed ? 32'h0000_0200 : 32'h0000_0100)) begin
+          fail($sformatf("STATUS %h after a %s adaptation", value, failed ? "failed" : "good"));
+        end
+      end
+    end while (value[3] && polls < 100);
+    if (value[3]) begin
+      fail("BUSY still high after 100 STATUS reads");
+    end
+
+    // Read the counter at once
+    read_value(ADDR_ADAPT_COUNT, count);
+    if (count !== count_before + (failed ? 32'd0 : 32'd1)) begin
+      fail($sformatf("ADAPT_COUNT %0d after a %s adaptation, %0d before", count, failed ? "failed" : "good",
+                     count_before));
+    end
+    if (failed) begin
+      read_expect(ADDR_ERROR_COLUMN, 32'd0, OKAY);
+    end
+  endtask
+
+  // STATUS polled back to back across the end of an adaptation
+  task automatic test_status_at_end();
+    logic [31:0] count_before;
+    int          reads_before;
+    int          high_before;
+    int          low_before;
+    int          late_before;
+    int          kind_reads;
+    string       name;
+    busy_high_reads = 0;
+    busy_low_reads = 0;
+    late_polls = 0;
+    capture_length = 20;
+    pivot_cycle = 0;
+    pivot_column = 5'd0;
+    for (int failed = 0; failed < 2; failed++) begin
+      name = failed ? "a pivot error at column 0" : "coefficient 0 taken";
+      pivot_mode = failed;
+      kind_reads = first_idle_reads;
+
+      // A read lands on core cycles of one parity, so Gram phases of 20 and 21 cycles
+      // put the end on both
+      for (int extra = 0; extra < 2; extra++) begin
+        for (int hold = 0; hold <= (failed ? 0 : 4); hold += 4) begin
+          gram_length = 20 + extra;
+          $display("control: STATUS read back to back across %s, Gram phase %0d cycles, %0d cycles held",
+                   name, gram_length, hold);
+          reads_before = first_idle_reads;
+          high_before = busy_high_reads;
+          low_before = busy_low_reads;
+          late_before = late_polls;
+          for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+            write_expect(ADDR_STATUS, 32'h0000_0700, OKAY);
+            read_value(ADDR_ADAPT_COUNT, count_before);
+            write_expect(ADDR_CTRL, 32'd1, OKAY);
+            fork
+              begin
+                // Hold coefficient 0 at the port
+                if (hold > 0) begin
+                  while (!(coef_valid && coef_index == 0)) begin
+                    @(negedge core_clk);
+                  end
+                  coef_ready = 1'b0;
+                  repeat (hold) @(negedge core_clk);
+                  coef_ready = 1'b1;
+                end
+              end
+              begin
+                if (failed) begin
+                  wait_phase(3'd1);
+                  #((2 * (capture_length + gram_length) - STATUS_LEAD + offset) * CORE_PERIOD / 2);
+                end else begin
+                  wait_phase(3'd3);
+                  #((2 * SOLVE_LENGTH - STATUS_LEAD + offset) * CORE_PERIOD / 2);
+                end
+                poll_to_end(failed, count_before);
+              end
+            join
+            wait_phase(3'd0);
+          end
+          $display("control: %0d STATUS reads showed BUSY high, %0d low, %0d sampled the first cycle with BUSY low",
+                   busy_high_reads - high_before, busy_low_reads - low_before, first_idle_reads - reads_before);
+          if (late_polls != late_before) begin
+            fail($sformatf("%0d polls began after the end", late_polls - late_before));
+          end
+        end
+      end
+      if (first_idle_reads == kind_reads) begin
+        fail("no STATUS read sampled the first cycle with BUSY low");
+      end
+    end
+    pivot_mode = 1'b0;
+    pivot_cycle = 20;
+    pivot_column = 5'd13;
+    capture_length = 1500;
+    gram_length = 1500;
+  endtask
+
   initial begin
     $display("control: reset");
     repeat (12) @(posedge core_clk);
@@ -880,6 +1087,7 @@ module control_tb;
     test_adaptation(3);
     test_pivot_error();
     test_status_collision();
+    test_status_at_end();
 
     reset_sweep(1'b0, 1'b1, 0);
     reset_sweep(1'b0, 1'b1, 1);
@@ -911,6 +1119,13 @@ module control_tb;
     read_expect(ADDR_STATUS, 32'h0000_0000, OKAY);
     read_expect(ADDR_LOADING, 32'h0000_0000, OKAY);
     test_adaptation(50);
+
+    // Report the ends of BUSY checked by the monitor
+    $display("control: BUSY fell after %0d good adaptations (%0d with DONE clear before) and %0d failed (%0d)",
+             ends_good, ends_good_cleared, ends_failed, ends_failed_cleared);
+    if (ends_good_cleared == 0 || ends_failed_cleared == 0) begin
+      fail("no adaptation ended with its outcome flag clear");
+    end
 
     if (errors == 0) begin
       $display("control: PASS");
