@@ -504,6 +504,8 @@ ci-flow: $(B)/4_2_scan.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(B)/4_2_scan.odb
 	$(MAKE) test-check-floorplan CHECK_ODB=$(B)/4_2_scan.odb
 	$(MAKE) signoff-early EARLY_ODB=$(B)/4_2_scan.odb
+	$(MAKE) check-reset-fanout FANOUT_NETLIST=$(B)/1_synth.v
+	$(MAKE) test-check-reset-fanout
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(B)/4_3_place.odb

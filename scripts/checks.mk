@@ -10,10 +10,10 @@ SIGNOFF_CONFIG ?= signoff/dpd.toml
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(B)/4_3_place.odb)
 
 .PHONY: path-classes checks check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
-  check-views-top test-checks layout-figures
+  check-views-top check-reset-fanout test-check-reset-fanout test-checks layout-figures
 
 checks: check-scan check-xprop check-vt check-m7 check-pins check-clock-slew check-clock-insertion check-views \
-  check-views-top
+  check-views-top check-reset-fanout
 
 check-scan:
 	@scripts/checks/check_scan.sh $(SCAN_ODB) $(CHECKS_DIR)/scan
@@ -23,6 +23,17 @@ XPROP_RTL ?=
 XPROP_BENCH ?= scripts/checks/xprop_tb.sv
 check-xprop:
 	@XPROP_BENCH=$(XPROP_BENCH) scripts/checks/check_xprop.sh $(CHECKS_DIR)/xprop $(XPROP_RTL)
+
+# Registers behind the reset synchronizers' asynchronous outputs, on the RTL (FANOUT_RTL replaces files of the
+# same name, as XPROP_RTL does) and on FANOUT_NETLIST where one is named
+FANOUT_RTL ?= $(XPROP_RTL)
+FANOUT_NETLIST ?=
+check-reset-fanout:
+	@FANOUT_RTL=$(FANOUT_RTL) scripts/checks/check_reset_fanout.sh $(CHECKS_DIR)/reset_fanout $(FANOUT_NETLIST)
+
+# The check must fail on each design with a data register behind a synchronizer
+test-check-reset-fanout:
+	@tests/reset_fanout/run.sh $(CHECKS_DIR)/reset_fanout_bad
 
 check-vt:
 	@mkdir -p $(CHECKS_DIR)
