@@ -43,6 +43,59 @@ proc port_on {net name} {
   return ""
 }
 
+# The buffer input to move with a chain's scan output
+# Placement's repair can leave the port buffer of a scan output behind wire buffers, and when the
+# chain's last flop drives functional logic too, behind a buffer tree shared with that logic. The
+# run of buffers that serves the port alone is moved, from the input of its first buffer.
+proc port_buffer {net name} {
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  set found ""
+  while {[llength $queue] && $found eq ""} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[port_on $current $name] ne ""} {
+      set found $current
+      break
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] 1
+        lappend queue $next
+      }
+    }
+  }
+  if {$found eq "" || $found eq $net} {
+    return ""
+  }
+
+  # Walk back from the port while each net serves the next buffer alone
+  set current $found
+  while {1} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set loads [llength [$upstream getBTerms]]
+    foreach iterm [$upstream getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$upstream eq $net || $loads > 1} {
+      return $input
+    }
+    set current $upstream
+  }
+}
+
 proc leaf_changes {flops} {
   set changes 0
   set last ""
@@ -90,10 +143,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port "scan_out\[$chain\]"
   if {$net ne $tail} {
     set moved 0
-    foreach iterm [$tail getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[port_on [[$inst findITerm Y] getNet] $port] eq ""} continue
+    set iterm [port_buffer $tail $port]
+    if {$iterm ne ""} {
       $iterm disconnect
       $iterm connect $net
       incr moved
