@@ -2,9 +2,10 @@
 #
 # The global-route estimate reads some slews lower than extraction does, so the last misses
 # show only on the routed block. This stage extracts it and swaps the driver of each net with
-# a pin over its slew limit for its SLVT twin. The twins share footprint and pin shapes, so no
-# wire moves. It then times both corners on the same parasitics and fails if a slew, setup or
-# hold miss is left. With nothing over a limit, the database passes through unchanged.
+# a pin over its slew limit for its SLVT twin, and then the slowest cells of any path short of
+# setup slack. The twins share footprint and pin shapes, so no wire moves. It then times both
+# corners on the same parasitics and fails if a slew, setup or hold miss is left. With nothing
+# over a limit, the database passes through unchanged.
 #
 # This session only decides: extract_parasitics drops the router's patches from the database
 # in memory, so flow/eco_apply.tcl applies the swaps in $build_dir/5_4_eco.swaps to a fresh
@@ -92,9 +93,74 @@ foreach violator $violators {
 
 grade_hook eco_swaps
 
+# Swap cells of setup paths short of slack for their SLVT twins
+# Each round takes the slowest cell still at LVT on each failing path, so that a path a few ps
+# short gains them from one or two twins. The twins share footprint and pins, so no wire moves.
+proc setup_path_cells {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  set cells {}
+  set on_path 0
+  set last_arrival ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_full_name $pin] eq $start} {
+      set on_path 1
+    }
+    if {$on_path && $last_arrival ne "" && [get_property $pin direction] eq "output"} {
+      lappend cells [list [get_cells -of_objects $pin] [expr {$arrival - $last_arrival}]]
+    }
+    if {$on_path} {
+      set last_arrival $arrival
+    }
+  }
+  return $cells
+}
+
+proc worst_setup {} {
+  global repair_corners
+  set worst {}
+  foreach corner $repair_corners {
+    lappend worst [sta::worst_slack_scene [sta::find_scene [corner_name $corner]] max]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= 50 && [worst_setup] < 0} {incr round} {
+  set swapped_now 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set choice ""
+    set slowest -1
+    foreach entry [setup_path_cells $end] {
+      lassign $entry inst delay
+      set master [get_property $inst ref_name]
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} continue
+      if {$delay > $slowest} {
+        set choice $inst
+        set slowest $delay
+      }
+    }
+    if {$choice eq ""} continue
+    set name [get_full_name $choice]
+    set master [get_property $choice ref_name]
+    regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin
+    replace_cell $choice [lindex [get_lib_cells */$twin] 0]
+    dict set swapped $name $master
+    puts $log [format "swap %s %s %s for setup, %.1f ps slack at %s" $name $master $twin \
+      [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    puts $swaps [list $name $master $twin]
+    incr swapped_now
+  }
+  incr setup_swaps $swapped_now
+  puts [format "eco: setup round %d, %d cells to SLVT, worst setup %.1f ps" $round $swapped_now [expr {[worst_setup] * 1e12}]]
+  if {$swapped_now == 0} break
+}
+puts "eco: $setup_swaps cells swapped for setup"
+
 # Nothing may be left over a limit or short of slack
 set left [slew_violators]
-puts "eco: [dict size $swapped] drivers swapped, [llength $left] pins left over their slew limit"
+puts "eco: [dict size $swapped] cells swapped in all, [llength $left] pins left over their slew limit"
 set worst [report_slack eco_after]
 close $log
 close $swaps
