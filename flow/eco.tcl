@@ -158,6 +158,48 @@ for {set round 1} {$round <= 50 && [worst_setup] < 0} {incr round} {
 }
 puts "eco: $setup_swaps cells swapped for setup"
 
+# Swap buffers of the axi_clk delay chain for SLVT twins while core_clk to axi_clk hold misses
+# The chain matches axi_clk's insertion to core_clk's on the placement estimate, and extraction
+# can leave the hold between the clocks a few ps short at FF. Each twin takes a few ps off the
+# insertion at every axi_clk register, with no wire moved. The swaps go on to 3 ps of hold, a
+# margin for the sign-off's own extraction.
+proc worst_hold_end {} {
+  return [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
+set chain {}
+set net [get_nets axi_clk]
+while {1} {
+  set next ""
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match axi_clk_delay_* [get_full_name $inst]]} {
+      set next $inst
+    }
+  }
+  if {$next eq ""} break
+  lappend chain $next
+  set net [get_nets -of_objects [get_pins -of_objects $next -filter "direction == output"]]
+}
+set chain_swaps 0
+foreach buffer $chain {
+  set end [worst_hold_end]
+  if {$end eq "" || [get_property $end slack] >= 3.0} break
+  if {[get_full_name [get_property $end startpoint_clock]] ne "core_clk" ||
+      [get_full_name [get_property $end endpoint_clock]] ne "axi_clk"} break
+  set master [get_property $buffer ref_name]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} continue
+  set name [get_full_name $buffer]
+  replace_cell $buffer [lindex [get_lib_cells */$twin] 0]
+  dict set swapped $name $master
+  puts $log [format "swap %s %s %s for hold, %.1f ps at %s" $name $master $twin [get_property $end slack] \
+    [get_full_name [get_property $end endpoint]]]
+  puts $swaps [list $name $master $twin]
+  incr chain_swaps
+  puts [format "eco: %s to SLVT for core_clk to axi_clk hold, %.1f ps before" $name [get_property $end slack]]
+}
+puts "eco: $chain_swaps of [llength $chain] axi_clk delay buffers swapped for hold"
+
 # Nothing may be left over a limit or short of slack
 set left [slew_violators]
 puts "eco: [dict size $swapped] cells swapped in all, [llength $left] pins left over their slew limit"
