@@ -31,14 +31,14 @@ gds = "$eco/6_final.gds"
 # `layers` names the layers held unchanged: M6 to M9 and the vias V5 to V9, the supply grid's and
 # the top's layers, which the ECO does not touch.
 # clock_tree is kept with two exceptions, which are the edit itself:
-#   clkbuf_0_axi_clk      the root buffer of the axi_clk tree, now driven by axi_clk_delay_13386
-#   axi_clk_delay_03385   the skipped last buffer of the chain, whose output has no load now
+#   clkbuf_0_axi_clk      the root buffer of the axi_clk tree, now driven by axi_clk_delay_13389
+#   axi_clk_delay_03388   the skipped last buffer of the chain, whose output has no load now
 [frozen]
 start = "build/dpd/6_final.odb"
 keep = ["base_layers", "placement", "logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["clkbuf_0_axi_clk", "axi_clk_delay_03385"]
-reason = "release 1.1 is a metal-only ECO that feeds the axi_clk tree's root buffer (clkbuf_0_axi_clk) one buffer earlier along its delay chain, so the root changes driver and the chain's last buffer (axi_clk_delay_03385) leaves the tree with its input still connected"
+except = ["clkbuf_0_axi_clk", "axi_clk_delay_03388"]
+reason = "release 1.1 is a metal-only ECO that feeds the axi_clk tree's root buffer (clkbuf_0_axi_clk) one buffer earlier along its delay chain, so the root changes driver and the chain's last buffer (axi_clk_delay_03388) leaves the tree with its input still connected"
 
 # A metal-only change adds, removes, resizes and moves no cell
 [[goal]]
