@@ -114,6 +114,11 @@ read_sdc $sdc_dir/func.sdc
 # Repair setup and hold at both corners
 # The scan enable is left free here, so that the shift paths into SI get their hold repair too.
 unset_case_analysis [get_ports scan_en]
+# The derivative runs the clock-slew step in its own hook, among its other tree steps, and the grade
+# holds its clock nets in its ECO stage.
+if {$grade_dir eq ""} {
+  source flow/cts_clock_slew.tcl
+}
 grade_hook cts_before_repair
 estimate_parasitics -placement
 repair_design
