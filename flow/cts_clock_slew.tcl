@@ -109,7 +109,7 @@ set clones 0
 route_clock_estimate
 set slews [clock_slews]
 write_slews $slews $build_dir/5_1_cts_clock_slews_before.txt
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set over [nets_over_target $slews]
   if {![llength $over]} break
   foreach entry $over {
