@@ -12,6 +12,11 @@
 # balance. Rounds route again until no net is over. The target leaves 6 ps to the 80 ps limit, three
 # times the largest rise.
 set clock_slew_route_target 74
+# The derivative also moves the first driver to the centroid of the loads that it keeps. On the two-lane
+# tree that left a driver at 94.9 ps with one load after three splits, so there the driver stays put.
+if {![info exists clock_twin_moves_driver]} {
+  set clock_twin_moves_driver 0
+}
 proc route_clock_estimate {} {
   global min_routing_layer max_routing_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -70,7 +75,7 @@ proc centroid {iterms} {
   return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
 }
 proc add_second_driver {net worst} {
-  global block clones
+  global block clones clock_twin_moves_driver
   set driver [[$net getFirstOutput] getInst]
   set iterms [lmap iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -99,7 +104,9 @@ proc add_second_driver {net worst} {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  $driver setLocation {*}[centroid $first]
+  if {$clock_twin_moves_driver} {
+    $driver setLocation {*}[centroid $first]
+  }
   incr clones
   puts [format "cts: %s beside %s takes %d of the %d loads of clock net %s at %.1f ps" $name \
     [$driver getName] [llength $second] [llength $iterms] [$net getName] $worst]

@@ -1,5 +1,6 @@
 # Clock-path slew, branch trim and axi_clk lead
 
+set clock_twin_moves_driver 1
 source flow/cts_clock_slew.tcl
 
 # Move registers off upper clock nets
