@@ -582,42 +582,43 @@ outside the block are those of the table in the section Port budgets, with the s
 from the grade's own views, never from the 850 MHz ones. The abstract, the pin order and the GDS's outline and pins
 serve the top floorplan of either grade.
 
-The figures below come from the grade's third layout, built in the clean checkout of the release 2.0 run: the
-sign-off of ``signoff/dpd_1000.toml`` and the project's checks on that layout (release 2.0 record).
+The figures below come from the grade's layout in the mended-RTL release run, the run ``2026-12-26-mended-rtl`` in
+the table of runs, which built it from synthesis on a clean checkout: the sign-off of ``signoff/dpd_1000.toml`` and
+the project's checks on that layout (mended-RTL release record).
 
-.. list-table:: 1,000 MHz grade, clocks and timing (release 2.0 run, third layout)
+.. list-table:: 1,000 MHz grade, clocks and timing (mended-RTL release run)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - mean ``core_clk`` insertion at the registers
-     - 301.6 ps (276.5 to 322.3)
-     - 177.7 ps (162.1 to 192.8)
+     - 302.7 ps (277.0 to 323.0)
+     - 178.6 ps (162.3 to 194.0)
    * - mean ``axi_clk`` insertion at the registers
-     - 287.9 ps (284.2 to 291.3)
-     - 168.3 ps (165.5 to 170.7)
+     - 288.9 ps (286.1 to 292.2)
+     - 169.1 ps (166.8 to 171.4)
    * - ``axi_clk`` late at its pin, at most
-     - 60.7 ps
-     - 27.8 ps
+     - 60.8 ps
+     - 26.2 ps
    * - ``axi_clk`` early at its pin, at most
-     - 77.4 ps
-     - 31.2 ps
+     - 77.6 ps
+     - 32.1 ps
    * - worst setup slack, ``func``
-     - +13.6 ps
-     - +280.6 ps
+     - +2.3 ps
+     - +265.7 ps
    * - worst hold slack, ``func``
-     - +5.6 ps
-     - +9.2 ps
+     - +15.2 ps
+     - +6.6 ps
    * - worst clock-tree slew
-     - 78.0 ps
-     - 71.5 ps
+     - 69.3 ps
+     - 64.7 ps
 
 Balance your trees to these register means, as at 850 MHz. The FF window binds: hold the two clock pins within
-27.8 ps of each other, either way.
+26.2 ps of each other, either way.
 
-.. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (release 2.0 run,
-   third layout)
+.. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (mended-RTL
+   release run)
    :header-rows: 1
 
    * - Part
@@ -642,14 +643,15 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
      - 1.3 mW
      - 1.2 mW
    * - SLVT share of the cells
-     - 0.87%
+     - 0.97%
      - 0.00%
    * - the block's worst static drop
      - 1.55%
      - 1.35%
 
-The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 632 SLVT cells: timing repair chose them, and
-its ECO stage swapped one clock buffer for the clock-path slew limit.
+The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 706 SLVT cells. Timing repair chose 705 of
+them, and the ECO stage swapped one ``XOR2x2_ASAP7_75t_L`` for its SLVT twin to meet setup at SS. No clock buffer is
+SLVT.
 
 Three-lane derivative (release 3.0)
 -----------------------------------
@@ -759,74 +761,75 @@ east edge.
 Balance your trees to the derivative's own register means in the table below, and keep the two clock pins within the
 tolerance window of the FF column, the narrower one. The constraints, the port budgets and the 80 ps clock-path slew
 limit are those of the 850 MHz block (sections Port budgets and Clocks). The figures come from the derivative's
-sign-off run with ``--record`` and ``make checks-3.0`` on the same layout (clock-tree closure record of the
-derivative). The release 3.0 run rebuilt that layout from synthesis on a clean checkout into a byte for byte equal
-final database, and its sign-off and checks gave the same figures (release 3.0 record), so the tables hold for the
-released views.
+layout in the mended-RTL release run, the run ``2026-12-26-mended-rtl`` in the table of runs, which built it from
+synthesis on a clean checkout: its sign-off with ``--record`` and ``make checks-3.0`` on that layout (mended-RTL
+release record).
 
-.. list-table:: Release 3.0, clocks and timing (clock-tree closure run of the derivative)
+.. list-table:: Release 3.0, clocks and timing (mended-RTL release run)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - mean ``core_clk`` insertion at the registers
-     - 318.5 ps (300.0 to 338.2)
-     - 187.8 ps (177.0 to 199.8)
+     - 339.0 ps (310.2 to 357.3)
+     - 199.7 ps (183.8 to 220.8)
    * - mean ``axi_clk`` insertion at the registers
-     - 305.1 ps (300.1 to 311.9)
-     - 180.8 ps (176.1 to 186.3)
+     - 328.4 ps (322.4 to 333.0)
+     - 194.2 ps (187.7 to 198.1)
    * - ``axi_clk`` late at its pin, at most
-     - 103.8 ps
-     - 50.4 ps
+     - 84.8 ps
+     - 38.7 ps
    * - ``axi_clk`` early at its pin, at most
-     - 70.7 ps
-     - 28.3 ps
+     - 83.1 ps
+     - 31.6 ps
    * - worst setup slack, ``func``
-     - +47.9 ps
-     - +434.2 ps
+     - +37.6 ps
+     - +440.6 ps
    * - worst hold slack, ``func``
-     - +14.4 ps
-     - +4.3 ps
+     - +16.9 ps
+     - +10.2 ps
    * - worst clock-tree slew
-     - 57.5 ps
-     - 52.1 ps
+     - 59.2 ps
+     - 53.1 ps
 
-.. list-table:: Release 3.0, power at TT on the workload and static drop (clock-tree closure run of the derivative)
+.. list-table:: Release 3.0, power at TT on the workload and static drop (mended-RTL release run)
    :header-rows: 1
 
    * - Part
      - Release 3.0
      - Release 1.2
    * - total
-     - 81.6 mW
+     - 81.8 mW
      - 79.8 mW
    * - macros
      - 53.7 mW
      - 53.7 mW
    * - clock network
-     - 7.5 mW
+     - 7.6 mW
      - 7.2 mW
    * - sequential cells
-     - 10.6 mW
+     - 10.5 mW
      - 9.6 mW
    * - combinational cells
-     - 9.8 mW
+     - 9.9 mW
      - 9.2 mW
    * - leakage, within the parts above
      - 1.3 mW
      - 1.2 mW
    * - SLVT share of the cells
-     - 0.01%
+     - 0.02%
      - 0.00%
    * - the block's worst static drop
      - 1.42% (VSS), 1.41% (VDD)
      - 1.35%
 
 The drop leaves you 1.08 points of the 2.5%. The workload takes 190.5 us at the functional clock rates, so one
-adaptation costs about 7.8 uJ. The five SLVT cells are clock buffers that the tree stage swapped for slew.
+adaptation costs about 7.8 uJ. Of the 14 SLVT cells, 11 are clock buffers from the tree stage's slew step (six
+drivers swapped for their SLVT twins and five second drivers placed beside them), and timing repair after the global
+route chose the other three.
 
-The views read by a top, with the guard files applied, stayed within 7.1 ps of flat timing at SS and FF over 277
+The views read by a top, with the guard files applied, stayed within 7.2 ps of flat timing at SS and FF over 277
 ports (SS setup of ``s_axis_ref1_tvalid``). The sign-off and the project's checks of the section What was checked
 passed on the derivative's layout as well, the DRC on 59 of its 294 windows. ``make checks-3.0`` also holds the TT
 and ``shift`` models to the netlist's pins, to both clocks' insertion and to the order FF below TT below SS within

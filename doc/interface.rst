@@ -90,6 +90,12 @@ at 850 MHz with three Gram lanes where the grades have two, in an outline of its
 and in the same order along each edge as in release 1.0, each at the same fraction of its edge, so that only the
 footprint and the pin positions change. Release 3.0 is released.
 
+Every release is laid out from the RTL of commit 3179ed8 or later, which follows this specification in three places
+where the layouts built before it do not: a pivot with a biased exponent of 1, 2 or 252 to 254 stops the solve (section
+Coefficient port), ``DONE`` or ``PIVOT_ERROR`` is set at the edge at which ``BUSY`` falls (section Registers), and a
+core reset never leaves a corrupted coefficient on the port with ``coef_valid`` high (section Resets). The README names
+the layouts of each release and the commit that each was built at.
+
 .. list-table::
    :header-rows: 1
 
@@ -268,7 +274,8 @@ Version field
 Bits 7:0 of ``ID`` tell the release of the layout that you run on. Bits 3:0 hold the major number and bits 7:4 the
 minor number, so release 1.2 reads 0x21 there and a later release 1.3 would read 0x31. The identifier in bits 31:8
 never changes. Releases 1.0 and 1.1 both read 0x01, because release 1.1 changed only the clock wiring of the 1.0
-layout and left the register untouched, so software cannot tell those two apart by this register.
+layout and left the register untouched, so software cannot tell those two apart by this register. A layout of a
+release built from the RTL before commit 3179ed8 reads the same value as the present layout of that release.
 
 .. list-table::
    :header-rows: 1
