@@ -56,30 +56,30 @@ paths through the macros, power and IR drop are estimates.
 
 ![Routed 1,000 MHz grade](runs/layout_routed_1000.png)
 
-The grade's third routed layout without its supply grid (`make grade-picture`).
+The grade's routed layout without its supply grid (`make grade-picture`).
 
-Figures of the grade's third routed layout, release 2.0 (commit 2c8fcc1, built in the clean checkout of
-`runs/2026-12-25-release-2.0.rst`): its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
+Figures of the grade's layout from the mended RTL, built from synthesis in the release run of
+`runs/2026-12-26-mended-rtl.rst`: its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
 column repeats the table above.
 
 | Target | Specification | 1,000 MHz grade | 850 MHz (1.2) |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +13.6 ps worst over func and shift, SS, TT and FF | +41.5 ps |
-| Hold at SS and FF | >= 0 | +5.6 ps (SS); +9.2 ps at FF | +7.5 ps |
-| Synthesized area | within about 1% of the 850 MHz netlist's | 11,627.9 um2, 65,297 logic cells (+0.25%) | 11,599.1 um2, 64,985 |
+| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +2.3 ps worst over func and shift, SS, TT and FF, after one SLVT swap in the ECO stage | +41.5 ps |
+| Hold at SS and FF | >= 0 | +6.6 ps (FF); +15.2 ps at SS | +7.5 ps |
+| Synthesized area | within about 1% of the 850 MHz netlist's | 11,611.2 um2, 65,044 logic cells (-0.07%) | 11,599.1 um2, 64,985 |
 | Die and pins | release 1.0's | frozen table: ports, pins, pin order and outline equal to release 1.0 | release 1.0 |
-| Starting utilization | 52% | 51.9%; 54.9% after the tree and repair | 51.9%; 54.1% |
-| SLVT share | <= 35% | 0.87% | 0.00% |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.7 ps earlier at SS, 9.3 ps at FF (extracted) | 11.3 and 7.0 ps earlier |
-| `core_clk` skew at the registers | under 50 ps at SS | 45.8 ps SS, 30.6 ps FF | 43.7 ps, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 27.8 ps late and 31.2 ps early at FF, 60.7 and 77.4 ps at SS | 20.3 and 27.4 ps at FF |
-| Clock-tree slew | <= 80 ps | 78.0 ps SS, 72.6 ps TT, 71.5 ps FF, both modes | 70.8 ps |
+| Starting utilization | 52% | 51.8%; 54.8% after the tree and repair | 51.9%; 54.1% |
+| SLVT share | <= 35% | 0.97% | 0.00% |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.8 ps earlier at SS, 9.6 ps at FF (extracted) | 11.3 and 7.0 ps earlier |
+| `core_clk` skew at the registers | under 50 ps at SS | 46.0 ps SS, 31.7 ps FF | 43.7 ps, 34.7 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 26.2 ps late and 32.1 ps early at FF, 60.8 and 77.6 ps at SS | 20.3 and 27.4 ps at FF |
+| Clock-tree slew | <= 80 ps | 69.3 ps SS, 65.1 ps TT, 64.7 ps FF, both modes | 70.8 ps |
 | Every third M7 track free, pin edges | as at 850 MHz | 0 shapes on 1,024 owned tracks; 289 pins on their edges | the same |
 | Scan | 16 chains shifting through | 16 chains, every bit through every chain | the same |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc (52 windows) and lvs pass | the same |
 | `ID` | 0x44504402 | read on the grade's RTL and netlist; the same bench fails on the 1.2 netlist (`make test-id-1.2`) | 0x44504421 |
 | Static IR drop | <= 2.5% per rail | 1.55% worst rail | 1.35% |
-| Views read by a top | within 8 ps of flat timing | +6.9 ps worst (SS setup) | +7.3 ps |
+| Views read by a top | within 8 ps of flat timing | +6.4 ps worst (SS setup) | +7.3 ps |
 | Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.8 mW: 7.2, 9.6, 9.2, 53.7, 1.2 |
 
 ### Three-lane derivative
@@ -88,33 +88,29 @@ column repeats the table above.
 
 The derivative's routed layout without its supply grid (`make lanes3-picture`).
 
-Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own. Its layout, rebuilt from the tree
-stage with the closure of `runs/2026-12-25-lanes3-closure.rst` (commit 5dc57df), gave SIGNOFF PASS with
-`signoff run signoff/dpd_lanes3.toml --record` (29 passed, record rows written), and every own check of
-`make checks-3.0` passed. Its placement is that of `runs/2026-12-25-lanes3-first-placement.rst`. The release run of
-`runs/2026-12-25-release-3.0.rst` rebuilt it from synthesis on a clean checkout into a final database byte for byte
-equal to that layout's, and gave SIGNOFF PASS (30 passed, `frozen` against that run's release 1.0 layout) and SIGNOFF
-PASS with `--release`; every own check passed. The figures below therefore hold for both runs.
+Release 3.0 is the block at `LANES` = 3 and 850 MHz, in an outline of its own. Its layout from the mended RTL was
+built from synthesis in the release run of `runs/2026-12-26-mended-rtl.rst`, with the tree-stage closure of
+`runs/2026-12-25-lanes3-closure.rst` and the placement of `runs/2026-12-25-lanes3-first-placement.rst`.
 
 | Target | Specification | Three-lane derivative | 850 MHz (1.2) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed in the release run, and PASS with `--release` | PASS |
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +47.9 ps worst over func and shift, SS, TT and FF | +41.5 ps |
-| Hold at SS and FF | >= 0 | +4.3 ps (FF), +14.4 ps (SS) | +7.5 ps |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed with `--record`; `--release`: see Release | PASS |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.6 ps worst over func and shift, SS, TT and FF | +41.5 ps |
+| Hold at SS and FF | >= 0 | +10.2 ps (FF), +16.9 ps (SS) | +7.5 ps |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
-| Cells | ceiling 100,000 | 74,186 logic cells at synthesis (78,686 by the sign-off's count), 80,120 placed | 64,985, 70,980 |
-| Outline | die area <= 26,992 um2 (the limits' goal) | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.7% routed | 24,412.8 um2 |
+| Cells | ceiling 100,000 | 74,260 logic cells at synthesis (78,734 by the sign-off's count), 80,473 placed | 64,985, 70,980 |
+| Outline | die area <= 26,992 um2 (the limits' goal) | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.8% routed | 24,412.8 um2 |
 | Ports and pin order | release 1.0's, on the same edges in the same order | `frozen` ports and pin_order: 0 changes; each pin at its release 1.0 fraction of the edge | release 1.0 |
 | Tap register | compact beside the column selects, about 27 um | a fixed array of 27.86 x 28.08 um | 86.9 um wide |
-| SLVT share | <= 35% | 0.01% (5 clock buffers) | 0.00% |
-| Clock-tree slew | <= 80 ps, met by the tree stage alone | 57.5 ps SS, 52.3 TT, 52.1 FF; the ECO stage swapped nothing | 70.8 ps |
-| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 38.2 ps SS, 22.8 ps FF | 43.7, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 50.4 ps late and 28.3 ps early at FF, 103.8 and 70.7 ps at SS | 20.3 and 27.4 ps at FF |
+| SLVT share | <= 35% | 0.02% (11 clock buffers of the tree stage's slew step, 3 repair resizes) | 0.00% |
+| Clock-tree slew | <= 80 ps, met by the tree stage alone | 59.2 ps SS, 52.4 TT, 53.1 FF; the ECO stage swapped nothing | 70.8 ps |
+| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 47.2 ps SS, 37.0 ps FF | 43.7, 34.7 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 38.7 ps late and 31.6 ps early at FF, 84.8 and 83.1 ps at SS | 20.3 and 27.4 ps at FF |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | the same |
 | Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.35% |
-| Views read by a top | within 8 ps of flat timing | +7.1 ps worst (SS setup) | +7.3 ps |
-| Power at TT, workload | | 81.6 mW: clock 7.5, sequential 10.6, combinational 9.8, macros 53.7 | 79.8 mW |
-| Detailed route | one at a time in 48 GiB | 42 min 21 s, peak 26.9 GB (router), release run | 25.2 GB |
+| Views read by a top | within 8 ps of flat timing | +7.2 ps worst (SS setup) | +7.3 ps |
+| Power at TT, workload | | 81.8 mW: clock 7.6, sequential 10.5, combinational 9.9, macros 53.7 | 79.8 mW |
+| Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 25.2 GB |
 
 ## Release
 
@@ -273,14 +269,42 @@ Open at 3.0:
   most of it in eight global routes.
 - The tap register is a fixed array because the placer's fence regions diverge here (GPL-0307). The broadcast nets
   are 11 um longer than at two lanes, while the farthest lane's column nets are as long as lane 1's were.
-- The router's rule check over the derivative layout reports 818 markers of the five rules seen before, all within
-  100 nm of the checker's tile edges; they were counted, not examined one by one.
-- Hold inside the derivative is +4.3 ps at FF (a capture macro's write data), with the 8 ps uncertainty in. Hold
-  inside the block under a top's own clock drive and parasitics was not measured: `check-views-top` compares a top's
-  view-based timing with flat timing at the ports only.
+- The router's rule check over the derivative's closure layout reported 818 markers of the five rules seen before,
+  all within 100 nm of the checker's tile edges; they were counted, not examined one by one. It was not run on the
+  mended layouts.
+- Hold inside the block under a top's own clock drive and parasitics was not measured: `check-views-top` compares a
+  top's view-based timing with flat timing at the ports only.
+
+Closed with the mended RTL (commit 3179ed8): three faults of the RTL, each mended at its cause and each with a test of
+its own that fails on the RTL before it. A pivot with a biased exponent of 1, 2 or 252 to 254 stops the solve (the
+solver bench's range cases, `make -C tests/unit/solver range`). `DONE`, `PIVOT_ERROR`, `ERROR_COLUMN` and
+`ADAPT_COUNT` change at the edge at which `BUSY` falls (the control bench's end-of-adaptation monitor and back-to-back
+`STATUS` reads). Only one-bit port-closing registers take a reset synchronizer's asynchronous output
+(`make check-reset-fanout`, in `make checks` and CI, with `make test-check-reset-fanout` on five bad designs). The
+faults of the flow that the new layouts showed are fixed too: each lane count keeps its released core outline, the
+scan restitch finds an output port behind any buffers, the ECO stage swaps cells for SLVT twins on setup misses and
+buffers of the `axi_clk` delay chain on a `core_clk` to `axi_clk` hold miss, and the two-lane tree stage holds its
+clock nets under 74 ps on a global route as the derivative's does (`runs/2026-12-26-mended-rtl.rst`).
+
+Open with the mended RTL:
+
+- The layouts built before commit 3179ed8 carry the three faults: those of the release commits 198a3f1 (1.0), e330624
+  (1.1), 8ca5585 (1.2), 52959e0 (2.0) and 5db5b2b (3.0) and of every run recorded before
+  `runs/2026-12-26-mended-rtl.rst`. The `ID` register reads the same on them as on the mended layouts.
+- The grade's setup margin is +2.3 ps at SS, after one SLVT swap in the ECO stage.
+- The two-lane block still matches `axi_clk` to `core_clk` on the placement estimate in its tree stage, and its ECO
+  stage then takes `axi_clk` earlier by SLVT buffers in the delay chain; the grade and the derivative lead `axi_clk`
+  in the tree stage instead.
+- The clock-slew step keeps the first driver in place on the two-lane tree and moves it on the derivative's; moving
+  it on the two-lane tree left one net at 94.9 ps with one load.
+- The control bench's `STATUS` test reads `ADAPT_COUNT` and `ERROR_COLUMN` one AXI round trip after `STATUS`, so only
+  its cycle monitor would see either of them one cycle late, and a late `ERROR_COLUMN` shows only when the failing
+  column changes (twice in the bench). The solver bench's moved-bound trials guard exponents 2, 3, 251 and 252, and
+  exponents 1, 253 and 254 only by the cases themselves. The reset fan-out check knows the port-closing registers by
+  name, and takes every cell other than bitwise gates and multiplexers to pass every input to every output.
 
 The RTL freeze (`runs/2026-12-24-rtl-freeze.rst`) stands: later RTL changes need a reason from a report, a review or a
-failing test.
+failing test, as the three tests above gave the mend.
 
 Sign-off is the installed `signoff` command (version 1.6 or later), which the project needs and does not contain. Only
 SIGNOFF PASS from `make signoff` counts as signed off.
@@ -316,6 +340,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make cts grt route eco final gds views` | the back-end stages and the hand-off views in `build/dpd/views` |
 | `make picture` | the picture of the routed block, `runs/layout_routed.png` |
 | `make checks` / `make test-checks` | the project's own checks, and each of them failing on a broken input |
+| `make check-reset-fanout` / `make test-check-reset-fanout` | every register whose input follows a reset synchronizer's asynchronous output, on the RTL (`FANOUT_RTL` replaces files) and on `FANOUT_NETLIST` where one is named, failing on any but the one-bit port-closing registers; and the check run on five bad designs, each of which must fail |
 | `make layout-figures` | a report of the slack between the clocks, the clock trees and the hold buffers of the final database, for the integration notes (`FINAL_ODB=build/dpd_eco/6_final.odb VIEWS_DIR=build/dpd_eco/views` for 1.1) |
 | `make eco-1.1` | release 1.1: measures the `axi_clk` delay chain on the 1.0 layout, chooses the tap, routes the edit and writes the ECO database, GDS and views in `build/dpd_eco/` |
 | `make signoff-1.1` / `make checks-1.1` | `signoff run signoff/dpd_eco.toml` on the ECO layout, then every own check on it and the skew tolerance check `scripts/checks/check_clock_tolerance.sh` |
