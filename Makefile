@@ -216,9 +216,10 @@ $(E)/tap.txt: $(E)/sums/tap
 
 $(eval $(call eco_inputs,6_final,$(B)/6_final.odb $(B)/6_final.def $(E)/tap.txt flow/eco_clock_route.py \
   flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
+# The metal-only edit keeps M6 to M9 as they are, so its nets route on M5 at most
 $(E)/6_final.odb: $(E)/sums/6_final
 	@echo "flow: eco_route"
-	@BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb ECO_TAP=$(E)/tap.txt openroad -python -no_init -exit \
+	@BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb ECO_TAP=$(E)/tap.txt ECO_ROUTE_TOP=M5 openroad -python -no_init -exit \
 	  flow/eco_clock_route.py 2>&1 | tee $(E)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
 	@python3 flow/eco_net_diff.py $(B)/6_final.def $(E)/6_final.def $(E)/nets_changed.txt
 

@@ -159,7 +159,8 @@ def route_once(design, names, build_dir):
     routed_at = time.time()
     run(design, "source flow/platform.tcl; source flow/settings.tcl")
     low = run(design, "set min_routing_layer")
-    high = run(design, "set max_routing_layer")
+    # An edit that must keep the upper layers names its top routing layer in ECO_ROUTE_TOP
+    high = os.environ.get("ECO_ROUTE_TOP") or run(design, "set max_routing_layer")
     run(design, f"set_routing_layers -signal {low}-{high} -clock M4-{high}")
     run(design, f"global_route -congestion_report_file {build_dir}/eco_overflow.rpt -verbose")
     run(design, f"detailed_route -no_pin_access -output_drc {build_dir}/eco_route_drc.rpt -verbose 1")
