@@ -160,7 +160,10 @@ def route_once(design, names, build_dir):
     run(design, "source flow/platform.tcl; source flow/settings.tcl")
     low = run(design, "set min_routing_layer")
     # An edit that must keep the upper layers names its top routing layer in ECO_ROUTE_TOP
-    high = os.environ.get("ECO_ROUTE_TOP") or run(design, "set max_routing_layer")
+    # The full range is set again after routing, because the database keeps the range and the rule
+    # check would reject the held nets' guides above it (DRT-0155).
+    full = run(design, "set max_routing_layer")
+    high = os.environ.get("ECO_ROUTE_TOP") or full
     run(design, f"set_routing_layers -signal {low}-{high} -clock M4-{high}")
     run(design, f"global_route -congestion_report_file {build_dir}/eco_overflow.rpt -verbose")
     run(design, f"detailed_route -no_pin_access -output_drc {build_dir}/eco_route_drc.rpt -verbose 1")
@@ -171,6 +174,7 @@ def route_once(design, names, build_dir):
     print(f"eco: routing {len(names)} nets took {time.time() - routed_at:.0f} s, {violations} violations")
     if violations:
         fail(f"{violations} router violations after the ECO")
+    run(design, f"set_routing_layers -signal {low}-{full} -clock M4-{full}")
 
     # Release the held nets
     for net, swire, guides, wire in held:
