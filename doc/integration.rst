@@ -5,14 +5,17 @@ The ``dpd`` block is a flat ASAP7 hard macro that adapts the two-band predistort
 identical instances, one for each path, from one set of hand-off views. The ports, registers and reset behaviour are
 specified in the interface specification, and the design itself in the design plan.
 
-These notes describe release 1.2, commit 8ca5585: the layout of release 1.1 with a functional ECO that sets the
-version field of the ``ID`` register (section Release 1.2). Release 1.1 was the layout of release 1.0 with a metal-only
-ECO that centres the block's tolerance to skew between its two clock pins (section Release 1.1). The figures come from
-the release run of release 1.2, the run ``2026-12-25-release-1.2`` in the table of runs: ``make signoff`` on a clean
-checkout with ``build/`` linked to an empty folder, which rebuilt and signed off releases 1.0 and 1.1, applied the 1.2
-ECO and signed its layout off, and then ``signoff run signoff/dpd_id.toml --release`` on the same build (release 1.2
-record). Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
-names its run. The figures of releases 1.0 and 1.1 stay in their records.
+These notes describe the two-lane block at 850 MHz. Its layouts from the RTL of commit 3179ed8, which mends three
+faults of the earlier layouts (README, section Release), are those of releases 1.0 and 1.1, built in the mended-RTL
+release run, the run ``2026-12-26-mended-rtl`` in the table of runs: release 1.0 from synthesis on a clean checkout,
+and release 1.1 as its layout with a metal-only ECO that centres the block's tolerance to skew between its two clock
+pins (section Release 1.1). The figures of releases 1.0 and 1.1 in these notes come from that run. Release 1.2 is the
+layout of release 1.1 with a functional ECO that sets the version field of the ``ID`` register (section Release 1.2).
+Its ECO could not be applied to the mended 1.1 layout, so the only 1.2 layout is that of commit 8ca5585, built from
+the RTL before the mend, and its figures in these notes come from its release run, the run ``2026-12-25-release-1.2``
+(release 1.2 record). Until 1.2 is laid out again, take the mended 1.1 views for a top that needs the mended
+function. Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
+names its run.
 
 Release 2.0 is the 1,000 MHz grade of the block, with the same die, pins and function. The section 1,000 MHz grade
 gives what differs and its own figures. Release 3.0 is the block with three Gram lanes at 850 MHz, in a larger outline
@@ -73,7 +76,8 @@ The pin order file ``build/dpd/views/dpd.pins`` is the reference for pin positio
 (``left``, ``right`` or ``bottom``), the offset of the pin's centre along that edge in um from the origin, the pin name,
 its direction and its layer, and its lines are sorted by edge and offset.
 
-.. list-table:: Pins by interface (pin order file of the release 1.0 run, the same in releases 1.1 and 1.2)
+.. list-table:: Pins by interface (pin order file of release 1.0 in the mended-RTL release run, the same in
+   releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Interface
@@ -232,7 +236,8 @@ The supply pins are ten VSS and ten VDD straps on M9, which run north to south o
 only power, and the abstract obstructs both over the outline apart from these pins. Your grid meets the straps from
 above, through V9 from the Pad layer.
 
-.. list-table:: M9 supply pins (abstract of the release 1.0 run, the same in releases 1.1 and 1.2)
+.. list-table:: M9 supply pins (abstract of release 1.0 in the mended-RTL release run, the same in releases 1.1
+   and 1.2)
    :header-rows: 1
 
    * - Net
@@ -278,8 +283,8 @@ the layout leaves on those paths, and so how much misalignment the block can abs
 
 Inside the block, delay buffers at the ``axi_clk`` pin bring its mean insertion at the registers within 30 ps of the
 mean ``core_clk`` insertion at SS and FF (``clock_match_ps`` in the flow settings, ``make check-clock-insertion``). In
-release 1.1 nine of the ten buffers are in the path, which places ``axi_clk`` slightly ahead of ``core_clk`` and
-gives the block at least 20 ps of tolerance to skew between the pins each way at FF (section Layout figures).
+release 1.1 ten of the eleven buffers are in the path, which places ``axi_clk`` slightly ahead of ``core_clk`` and
+gives the block at least 15 ps of tolerance to skew between the pins each way at FF (section Release 1.1).
 Balance your trees to the mean insertion of each clock at the block's registers, which the clock insertion table gives
 for each corner, because the port budgets count from that mean. The timing models carry the minimum and maximum clock
 tree path of each clock pin. Their range can be wider than the registers', because it also covers the macros' clock
@@ -339,18 +344,19 @@ To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz 
 opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
 the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
 
-.. list-table:: Scan chains (``make check-scan`` in the release 1.0 run, the same in releases 1.1 and 1.2)
+.. list-table:: Scan chains (``make check-scan`` on release 1.0 in the mended-RTL release run, the same in
+   release 1.1)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops each
      - Output
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``core_clk``
      - 564
      - true
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 2, 5, 8, 11, 14
      - ``core_clk``
      - 565
      - inverted
@@ -371,12 +377,12 @@ The tables below hold the figures that change with the layout. Every one comes f
 from the sign-off of the 1.2 configuration and the project's checks on the 1.2 layout in that run, or from ``make
 layout-figures FINAL_ODB=build/dpd_id/6_final.odb VIEWS_DIR=build/dpd_id/views`` on that run's build, which reads the
 1.2 database with its views' SPEF and the ``func`` constraints, one corner a session. Release 1.2 left every figure of
-release 1.1 in these tables unchanged unless a table says otherwise. Where release 1.0 differs, its figure from the
-release 1.0 run stands beside.
+release 1.1 in these tables unchanged unless a table says otherwise. Where a table gives a figure of release 1.0 beside,
+that figure comes from the mended-RTL release run.
 
 .. list-table:: Clock insertion in ps (release 1.2 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
    extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column from the
-   release 1.0 run)
+   mended-RTL release run)
    :header-rows: 1
 
    * - Clock
@@ -392,52 +398,52 @@ release 1.0 run stands beside.
      - 280.0 to 323.7
      - 23.1
      - 243.5 to 310.2
-     - 304.6
+     - 310.7
    * - ``core_clk``
      - TT
      - 224.7
      -
      - 17.7
      -
-     - 224.7
+     - 229.8
    * - ``core_clk``
      - FF
      - 178.9
      - 163.5 to 198.2
      - 14.2
      - 147.0 to 192.9
-     - 178.9
+     - 183.3
    * - ``axi_clk``
      - SS
      - 293.2
      - 290.4 to 296.0
      - 2.8
      - 284.6 to 297.7
-     - 315.3
+     - 324.9
    * - ``axi_clk``
      - TT
      - 217.1
      -
      - 2.6
      -
-     - 233.5
+     - 243.0
    * - ``axi_clk``
      - FF
      - 171.8
      - 169.7 to 174.4
      - 2.6
      - 166.8 to 175.2
-     - 184.8
+     - 194.9
 
 The mean ``axi_clk`` insertion is 11.3 ps below the ``core_clk`` one at SS and 7.0 ps below it at FF; in release 1.0
-it was 10.7 ps and 5.9 ps above. The register figures are the means of the early and late arrivals with the
+it was 14.1 ps and 11.7 ps above. The register figures are the means of the early and late arrivals with the
 ``BUFx2_ASAP7_75t_L`` that the constraints put at each clock port, while the timing models leave that driver's delay
 out (section Hand-off views), so the two ranges differ by some picoseconds. The models' ``core_clk`` range also covers
 the macros' clock pins, which the tree clocks about 30 ps ahead of the registers for the macros' input hold. Balance
 to the register means.
 
-.. list-table:: Slack between the clocks in ps (release 1.2 run: ``make layout-figures`` on the 1.2 layout; release
-   1.0 run for the 1.0 columns)
+.. list-table:: Slack between the clocks in ps (release 1.2 run: ``make layout-figures`` on the 1.2 layout;
+   mended-RTL release run for the 1.0 columns)
    :header-rows: 1
 
    * - Paths
@@ -452,21 +458,23 @@ to the register means.
      - +53.2
      - +867.4
      - +20.3
-     - +30.0
-     - +6.7
+     - +29.2
+     - +3.4
    * - ``axi_clk`` to ``core_clk``
      - +359.9
      - +65.0
      - +722.7
      - +27.4
-     - +85.9
-     - +39.7
+     - +90.9
+     - +43.1
 
 When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
 difference; when it arrives earlier, the hold checks from ``axi_clk`` to ``core_clk`` lose it. Both figures already
-allow for the 8 ps hold uncertainty. So releases 1.1 and 1.2 tolerate this skew between the pins:
+allow for the 8 ps hold uncertainty. So release 1.2 tolerates this skew between the pins:
 
-.. list-table:: Tolerance to skew between the clock pins in ps (release 1.2 run, ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.2``)
+.. list-table:: Tolerance to skew between the clock pins in ps (release 1.2 run,
+   ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.2``; release 1.0 from ``make layout-figures`` in
+   the mended-RTL release run)
    :header-rows: 1
 
    * - Corner
@@ -476,11 +484,11 @@ allow for the 8 ps hold uncertainty. So releases 1.1 and 1.2 tolerate this skew 
    * - SS
      - 53.2
      - 65.0
-     - 30.0 late, 85.9 early
+     - 29.2 late, 90.9 early
    * - FF
      - 20.3
      - 27.4
-     - 6.7 late, 39.7 early
+     - 3.4 late, 43.1 early
 
 The FF window binds: hold the two pins within 20.3 ps of each other, either way. The setup between the clocks has
 hundreds of picoseconds to spare at every corner.
@@ -494,8 +502,8 @@ hundreds of picoseconds to spare at every corner.
    * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
      - +41.5 ps (``func``, SS)
    * - worst hold slack
-     - +7.5 ps (FF, ``cap_wr_data[32]`` into the data input of the macro ``u_cap_ref2.u_macro``); release 1.0 had
-       +6.7 ps on the path from ``core_clk`` to ``axi_clk`` that the ECO relieved
+     - +7.5 ps (FF, ``cap_wr_data[32]`` into the data input of the macro ``u_cap_ref2.u_macro``); release 1.0 in
+       the mended-RTL release run has +2.2 ps (FF, ``cap_wr_data[61]`` into the data input of the same macro)
    * - worst slew of any pin
      - 285.8 ps at SS, against the Liberty limit of 320 ps
    * - worst load of a driver
@@ -513,11 +521,13 @@ hundreds of picoseconds to spare at every corner.
    * - hold buffers
      - 2,346 ``HB4xp67_ASAP7_75t_L``
    * - cells
-     - 70,980 placed cells, 9,898.8 um2, 54.1% of the core with the macros (release 1.1: 70,979 cells, 9,898.7 um2)
+     - 70,980 placed cells, 9,898.8 um2, 54.1% of the core with the macros (release 1.1 in the
+       mended-RTL release run: 71,248 cells, 9,926.8 um2)
    * - M7 shapes
      - 274 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,563 shapes in the abstract
 
-.. list-table:: Static drop (release 1.2 run: sign-off check ``ir`` of the 1.2 configuration, equal to release 1.0's)
+.. list-table:: Static drop (release 1.2 run: sign-off check ``ir`` of the 1.2 configuration; release 1.0 in the
+   mended-RTL release run: 1.40% VDD, 1.27% VSS)
    :header-rows: 1
 
    * - Figure
@@ -531,7 +541,8 @@ hundreds of picoseconds to spare at every corner.
      - 1.24 points (8.65 mV)
 
 .. list-table:: Power at TT on the workload, one instance (release 1.2 run: sign-off check ``power`` of the 1.2
-   configuration, equal to release 1.0's to 0.01 mW)
+   configuration; release 1.0 in the mended-RTL release run: 79.9 mW, of which 7.3 mW in the clock network and
+   9.7 mW in sequential cells)
    :header-rows: 1
 
    * - Part
@@ -886,28 +897,29 @@ Release 1.1
 -----------
 
 Release 1.1 changes the metal of release 1.0 and nothing else. The ``axi_clk`` pin reaches its tree through a chain
-of ten ``BUFx4_ASAP7_75t_L`` delay buffers, which the tree stage added so that both clocks reach their registers at
-the same mean time. In release 1.0 that left the block a one-sided window: ``axi_clk`` could reach its pin at most
-6.7 ps after ``core_clk`` at FF, and up to 39.7 ps before it. Release 1.1 feeds the root buffer of the ``axi_clk``
-tree from the ninth buffer of the chain instead of the tenth. The tenth keeps its input connected and drives
-nothing. One buffer is the finest step that a metal-only change has: skipping one moves ``axi_clk`` 14.8 ps earlier at
-FF and 25.5 ps at SS, and skipping two would leave about 10 ps of the early tolerance at FF. The release 1.1 record
-gives the delay of each buffer and the split that each tap would give.
+of eleven delay buffers (``BUFx4_ASAP7_75t_L``, the four nearest the pin ``BUFx4_ASAP7_75t_SL``), which the tree
+stage added so that both clocks reach their registers at the same mean time. In release 1.0 that left the block a
+one-sided window: ``axi_clk`` could reach its pin at most 3.4 ps after ``core_clk`` at FF, and up to 43.1 ps before
+it. Release 1.1 feeds the root buffer of the ``axi_clk`` tree from the tenth buffer of the chain instead of the
+eleventh. The eleventh keeps its input connected and drives nothing. One buffer is the finest step that a metal-only
+change has: skipping one moves ``axi_clk`` 14.8 ps earlier at FF and 25.5 ps at SS, and skipping two would leave about
+13 ps of the early tolerance at FF. ``make eco-1.1`` writes the delay of each buffer (``chain_SS.txt``,
+``chain_FF.txt``) and the split that each tap would give (``tap.txt``) into ``build/dpd_eco/``.
 
 .. list-table:: What release 1.1 changes
    :header-rows: 1
 
    * - Changed
      - Not changed
-   * - Two nets: the ninth buffer's output now also reaches the root buffer ``clkbuf_0_axi_clk``, and the tenth
-       buffer's output has lost its wire and its load. Their wires are on M1 to M5 and the vias V1 to V4.
+   * - Two nets: the tenth buffer's output now also reaches the root buffer ``clkbuf_0_axi_clk``, and the
+       eleventh buffer's output has lost its wire and its load. Their wires are on M1 to M5 and the vias V1 to V4.
      - Every cell, its master and its place, fill and taps included; every other net's wires; M6 to M9 and the vias
        V5 to V9, the supply grid and the M7 tracks left to the top.
-   * - The ``axi_clk`` insertion (22 ps earlier at SS, 13 ps at FF) and with it the timing models' ``axi_clk`` clock
+   * - The ``axi_clk`` insertion (20 ps earlier at SS, 12 ps at FF) and with it the timing models' ``axi_clk`` clock
        tree paths and clock-to-output arcs of the AXI4-Lite outputs, the SPEF and the routed netlist.
      - The function and the RTL; the ``ID`` register still reads 0x44504401, so software cannot tell 1.0 from 1.1
        (release 1.2 changes that).
-   * - The tolerance to skew between the clock pins, now at least 20.3 ps each way at FF.
+   * - The tolerance to skew between the clock pins, now at least 15.7 ps each way at FF.
      - The pins, their order and shapes, the outline, the abstract's obstructions and free M7 tracks, the ``core_clk``
        tree, the scan chains, the power and the static drop.
 

@@ -8,8 +8,8 @@ sends 32 complex coefficients out on a valid/ready port. It is one flat block, `
 SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is implemented again from synthesis in
 the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is the same block at
 `LANES` = 3 and 850 MHz in an outline of its own, with release 1.0's ports on the same edges in the same order
-(`make lanes3`); it is signed off, in the clean-checkout release run of every release
-(`runs/2026-12-25-release-3.0.rst`).
+(`make lanes3`). Every release but 1.2 is laid out from the RTL of commit 3179ed8, which mends three faults of the
+earlier layouts, and signed off in the release run of `runs/2026-12-26-mended-rtl.rst` (section Release).
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -17,40 +17,38 @@ The routed block without its supply grid (`make picture`).
 
 ## Targets and results
 
-Figures are those of release 1.2, from the release run recorded in `runs/2026-12-25-release-1.2.rst`: `make signoff`
-on a clean checkout with `build/` linked to an empty folder, which rebuilt and signed off release 1.0 (RTL of commit
-ad521ec, `LANES` = 2), applied and signed off the 1.1 ECO, then applied and signed off the 1.2 ECO, then `signoff run
-signoff/dpd_id.toml --release` on the same build. Where 1.2 moved a figure, the 1.1 figure of
-`runs/2026-12-24-release-1.1.rst` stands beside it, and where 1.1 moved one, the 1.0 figure of
-`runs/2026-12-24-release-1.0.rst`. The table names another run where it uses one. The macro views are typical-only, so
-paths through the macros, power and IR drop are estimates.
+Figures are those of the two-lane layouts from the mended RTL, built in the release run of
+`runs/2026-12-26-mended-rtl.rst`: release 1.0 from synthesis and the 1.1 metal-only ECO on it, each signed off with
+`--record` and again with `--release` on the same build. Release 1.2's ECO could not be applied to the mended layout
+(section Release), so the 1.2 rows give the figures of the layout of commit 8ca5585, which carries the three RTL
+faults. The macro views are typical-only, so paths through the macros, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +41.5 ps worst setup over func and shift, SS, TT and FF | release run |
-| Hold at SS and FF | >= 0 | +7.5 ps worst (FF); 1.0: +6.7 ps | release run |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +33.2 ps worst setup over func and shift, SS, TT and FF | release run, 1.0 and 1.1 |
+| Hold at SS and FF | >= 0 | +2.2 ps worst (FF), +8.6 ps at SS, after four SLVT buffers in the `axi_clk` delay chain | release run, 1.0 |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 71,709 x 2 = 143,418 | bench `workload` |
 | Solve | < 40,000 cycles | 31,423 | bench `workload` |
-| Cells | about 50,000 | 64,985 logic cells at synthesis, 70,980 placed cells after the tree, repair and the 1.2 ECO; 1.1: 70,979 | first synthesis record, release run |
-| Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2) | check-pins, release run `goals` |
-| Starting utilization | 52% | 51.9%; 54.1% after the tree and repair | check-pins, final stage |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 11.3 ps earlier at SS, 7.0 ps at FF (extracted); 1.0: 10.7 and 5.9 ps later | check-clock-insertion |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | `axi_clk` 20.3 ps late or 27.4 ps early at FF, 53.2 or 65.0 ps at SS; 1.0: 6.7 or 39.7 ps at FF | `make checks-1.2` (`scripts/checks/check_clock_tolerance.sh`) |
-| SLVT share | <= 35% | 0.00% | check-vt |
+| Cells | about 50,000 | 65,216 logic cells at synthesis (69,211 by the sign-off's count), 71,248 placed cells after the tree and repair | release run |
+| Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2), the released outline | check-pins, release run `goals` |
+| Starting utilization | 52% | 51.9%; 54.2% after the tree and repair | floorplan, final stage |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 1.1: 5.6 ps earlier at SS, 0.1 ps at FF (extracted); 1.0: 14.1 and 11.7 ps later | check-clock-insertion |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | 1.1: `axi_clk` 15.7 ps late or 32.0 ps early at FF, 49.9 or 72.2 ps at SS; 1.0: 3.4 or 43.1 ps at FF | `make checks-1.1` (`scripts/checks/check_clock_tolerance.sh`), layout figures of 1.0 |
+| SLVT share | <= 35% | 0.03% (21 cells, among them the tree stage's slew swaps and four `axi_clk` delay buffers) | check-vt |
 | Every third M7 track free | no wire on the top's tracks | 0 shapes on 1,024 owned tracks | check-m7 |
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
-| Routing, DRC, LVS | clean | 0 router violations; drc (52 of 260 windows, one of them over the 1.2 edit) and lvs pass; 1.0 passed four more draws | release run, drc seeds 2 to 5 of 1.0 |
-| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | 0, 0, 0, 0; 2 nets rerouted on M1 to M5; frozen table passes | release 1.1 run `frozen`, `goals` |
-| `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 on the 1.2 netlist; the same bench reads 0x44504401 on the 1.1 netlist and fails | release run `bench`, `gatesim`; `make test-id-1.1` |
-| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 cell added, 0 removed (3 fillers displaced), 0 resized, 0 moved; 4 nets rerouted on M1 to M3; `equiv` and frozen table pass | release run `equiv`, `frozen`, `goals` |
-| Static IR drop | <= 2.5% per rail | 1.35% worst rail | release run |
+| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | release run |
+| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | frozen table and goals pass; the tap moves one buffer up the `axi_clk` delay chain | release run `frozen`, `goals` |
+| `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 on the 1.2 netlist of commit 8ca5585 | release 1.2 run |
+| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 cell added on the 1.1 layout of commit e330624; on the mended 1.1 layout the edit script finds no gate to extend and stops | release 1.2 run; this release run |
+| Static IR drop | <= 2.5% per rail | 1.40% worst rail | release run |
 | Slew and capacitance | Liberty limits | no pin over its limit in either mode | release run |
-| Clock-tree slew | <= 80 ps at every tree pin (constraints) | 70.8 ps SS, 64.3 ps TT, 63.3 ps FF, both modes | check-clock-slew |
-| `core_clk` skew at the registers | aim under 50 ps at SS | 43.7 ps SS, 34.7 ps FF (extracted) | check-clock-insertion |
-| Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF, none optimistic by more | check-views-top |
-| Power | | 79.8 mW at TT on the workload, 7.2 mW of it in the clock (estimate) | release run |
-| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | `make signoff-function` |
-| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | mutation record |
+| Clock-tree slew | <= 80 ps at every tree pin (constraints) | 63.4 ps SS, 56.2 ps TT, 53.7 ps FF, both modes | check-clock-slew |
+| `core_clk` skew at the registers | aim under 50 ps at SS | 56.9 ps SS, 32.6 ps FF (extracted), over the aim | check-clock-insertion |
+| Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF; `s_axis_ref2_tvalid` optimistic by 8.1 ps at SS, so the check fails (pending) | check-views-top |
+| Power | | 79.9 mW at TT on the workload, 7.3 mW of it in the clock (estimate) | release run |
+| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | release run `coverage` |
+| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | release run `mutants` |
 
 ### 1,000 MHz grade
 
@@ -113,6 +111,27 @@ built from synthesis in the release run of `runs/2026-12-26-mended-rtl.rst`, wit
 | Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 25.2 GB |
 
 ## Release
+
+The layouts of the mended RTL (commit 3179ed8) were built in one clean-checkout build, recorded in
+`runs/2026-12-26-mended-rtl.rst`, whose flow is that of commit 9dbe75a, and of 3a5bd80 for the 1.1 ECO. The run
+found five faults of the flow with the new netlists, each fixed while it went on (the record gives them).
+Sign-off on that build:
+
+| Release | Configuration | `--record` | `--release` | Own checks |
+|---|---|---|---|---|
+| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | all but `check-views-top` (8.1 ps against 8) |
+| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | @R11@ | all but `check-views-top` (8.1 ps against 8); tolerance 15.7 and 32.0 ps at FF |
+| 1.2 | `signoff/dpd_id.toml` | not run: the 1.2 ECO stops on the mended 1.1 layout | not run | not run |
+| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
+| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
+
+Releases 2.0 and 3.0 are therefore signed off on the mended RTL. Releases 1.0 and 1.1 pass the sign-off but not
+`check-views-top`, which stands in `signoff/pending`. Release 1.2 is not laid out again: `flow/eco_id.py` looks for
+the read-data gate form of the earlier synthesis (an OA21 whose first term is an AND3 taking the bit's register
+value), which the mended RTL's synthesis does not give for bit 5, and it stops there. Its layout of commit 8ca5585
+carries the three faults, and so does every layout of the release commits below. `make signoff` therefore stops at
+the 1.2 ECO until that script, or a 1.2 built from synthesis, serves the mended netlist. The ECO scripts of 1.1 and
+1.2 stay part of the build: the mended 1.1 layout is made by the 1.1 edit, and 1.2's script is the one to mend.
 
 Release 3.0, the three-lane derivative, is commit 5db5b2b, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
 checkout with `build/` linked to an empty folder, `make signoff` rebuilt every release. Release 1.0's final DEF is
@@ -257,13 +276,12 @@ with `--release` too.
 
 Open at 3.0:
 
-- `make signoff` with all three of its fixes has not run from an empty build in one piece. The release run took
-  4 hours 32 minutes, about one hour of it lost to the defects; with one detailed route and one sign-off run at a time, about
-  4 hours are expected, the three routes in series (about 2 hours 5 minutes) being most of it. The machine's memory
-  in use reached 32.0 GiB with one route and one sign-off run side by side (release 3.0 record). Start it early in a
-  session, as `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by side, run
-  the chains in this order, each to its end: 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 3.0 (`make
-  signoff-3.0`), then 2.0 (`make signoff-2.0`); the last two need release 1.0's final database.
+- `make signoff` has not run from an empty build in one piece at the present commit, and it stops at the 1.2 ECO. The
+  mended-RTL run was one build over the commits that fixed the flow, with one detailed route and at most two sign-off
+  runs at a time, and the machine's memory in use peaked at 31.4 GiB (`runs/2026-12-26-mended-rtl.rst`). Start it
+  early in a session, as `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by
+  side, run the chains in this order, each to its end: 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 3.0
+  (`make signoff-3.0`), then 2.0 (`make signoff-2.0`); the last two need release 1.0's final database.
 - The trim balances branch means on the global-route estimate, which reads branches 29 to 43 ps late against
   extraction, so extracted branch means still spread over about 30 ps. The tree stage takes about 15 to 20 minutes,
   most of it in eight global routes.
@@ -291,6 +309,14 @@ Open with the mended RTL:
 - The layouts built before commit 3179ed8 carry the three faults: those of the release commits 198a3f1 (1.0), e330624
   (1.1), 8ca5585 (1.2), 52959e0 (2.0) and 5db5b2b (3.0) and of every run recorded before
   `runs/2026-12-26-mended-rtl.rst`. The `ID` register reads the same on them as on the mended layouts.
+- Release 1.2 is not laid out from the mended RTL. `flow/eco_id.py` needs bit 5's read value to come from an AND3
+  gate under an OA21, as the earlier synthesis built it, and the mended netlist has no such gate, so the ECO stops and
+  `make signoff` with it. The script must find the read value by function, or 1.2 must be built from synthesis under a
+  sign-off configuration of its own.
+- `check-views-top` fails on the mended 1.0 and 1.1 layouts by 0.1 ps: `s_axis_ref2_tvalid` is optimistic by 8.1 ps
+  at SS against 8 ps (`signoff/pending`).
+- The two-lane `core_clk` skew at the registers is 56.9 ps at SS against the aim of 50 ps: the tree stage's
+  clock-slew drivers were not balanced again after the swaps and second drivers.
 - The grade's setup margin is +2.3 ps at SS, after one SLVT swap in the ECO stage.
 - The two-lane block still matches `axi_clk` to `core_clk` on the placement estimate in its tree stage, and its ECO
   stage then takes `axi_clk` earlier by SLVT buffers in the delay chain; the grade and the derivative lead `axi_clk`
