@@ -118,7 +118,7 @@ Results
      - all passed but ``check-views-top``: ``s_axis_ref2_tvalid`` optimistic by 8.1 ps at SS against 8 ps
    * - 1.1
      - SIGNOFF PASS, 29 passed (after a first try that failed ``frozen``)
-     - @R11@
+     - SIGNOFF PASS, 30 passed
      - the same; tolerance 15.7 ps late and 32.0 ps early at FF, 49.9 and 72.2 ps at SS
    * - 1.2
      - not run

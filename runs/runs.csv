@@ -28,6 +28,6 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-25-lanes3-closure-grt,2026-12-25,5dc57df,3,grt,1.4,0.0,15.0,0,,26268.2,53.7,80120,three-lane derivative rebuilt from the tree stage; clock slew judged on a global route (3 SLVT swaps and 2 second drivers) and branch trim (24 changes); hold is FF; went on to detailed routing
 2026-12-25-lanes3-closure,2026-12-25,5dc57df,3,signoff,47.9,0.0,4.3,0,0,26268.2,53.7,80120,three-lane derivative signed off; SIGNOFF PASS 29 with --record; every own check passed; ECO stage swapped nothing; clock slew 57.5 ps SS; core_clk skew 38.2 ps SS and 22.8 ps FF; FF skew tolerance 50.4 ps late and 28.3 ps early; route 43 min 9 s peak 27.1 GB; 818 router rule markers all at tile edges
 2026-12-25-release-3.0,2026-12-25,b190811,3,signoff,47.9,0.0,4.3,0,0,26268.2,53.7,80120,clean checkout make signoff of every release in 4 h 32 min at commits afe3683 to b190811 (three make defects found and fixed: double route; frozen reference not built; three sign-off runs out of memory); 1.0 PASS 29 DEF equal to release; 1.1 PASS 30; 1.2 PASS 30; 2.0 killed routing check then PASS 30 by make signoff-2.0; 3.0 PASS 30 and PASS 30 with --release; every own check passed; derivative final odb byte-equal to the closure layout; routes 42:21 26.9 GB / 39:15 24.6 GB / 41:09 24.2 GB
-2026-12-26-mended-rtl-1.0,2026-12-26,9dbe75a,2,signoff,33.2,0.0,2.2,0,0,23724.6,54.2,71248,mended RTL (3179ed8) release 1.0 rebuilt in one build over 3179ed8 to 9dbe75a; SIGNOFF PASS 28 with --record; own checks pass but check-views-top (s_axis_ref2_tvalid 8.1 ps against 8); tree-stage clock-slew step 5 SLVT drivers and 6 second drivers; ECO 4 axi_clk delay buffers to SLVT (hold -0.1 to +2.2 ps FF); core_clk skew 56.9 ps SS; route 43:55 24.5 GB; 1.1 ECO tolerance 15.7 and 32.0 ps at FF; 1.2 ECO stopped (no OA21/AND3 read gate for bit 5)
+2026-12-26-mended-rtl-1.0,2026-12-26,9dbe75a,2,signoff,33.2,0.0,2.2,0,0,23724.6,54.2,71248,mended RTL (3179ed8) release 1.0 rebuilt in one build over 3179ed8 to 9dbe75a; SIGNOFF PASS 28 with --record and 29 with --release; own checks pass but check-views-top (s_axis_ref2_tvalid 8.1 ps against 8); tree-stage clock-slew step 5 SLVT drivers and 6 second drivers; ECO 4 axi_clk delay buffers to SLVT (hold -0.1 to +2.2 ps FF); core_clk skew 56.9 ps SS; route 43:55 24.5 GB; 1.1 ECO routed on M5 at most (3a5bd80) SIGNOFF PASS 29 with --record and 30 with --release, tolerance 15.7 and 32.0 ps at FF; 1.2 ECO stopped (no OA21/AND3 read gate for bit 5)
 2026-12-26-mended-rtl-2.0,2026-12-26,9dbe75a,2,signoff,2.3,0.0,6.6,0,0,23724.6,54.8,72834,mended RTL 1000 MHz grade from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO one XOR2x2 to SLVT for setup (-1.0 to +2.3 ps SS); tolerance 26.2 and 32.1 ps at FF; route 40:57 24.3 GB; make grade at 9dbe75a rebuilt byte-equal databases
 2026-12-26-mended-rtl-3.0,2026-12-26,9dbe75a,3,signoff,37.6,0.0,10.2,0,0,26268.2,53.8,80473,mended RTL three-lane derivative from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO swapped nothing; tolerance 38.7 and 31.6 ps at FF; core_clk skew 47.2 ps SS; route 53:29 26.4 GB; make lanes3 at 9dbe75a rebuilt byte-equal databases

@@ -120,7 +120,7 @@ Sign-off on that build:
 | Release | Configuration | `--record` | `--release` | Own checks |
 |---|---|---|---|---|
 | 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | all but `check-views-top` (8.1 ps against 8) |
-| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | @R11@ | all but `check-views-top` (8.1 ps against 8); tolerance 15.7 and 32.0 ps at FF |
+| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | SIGNOFF PASS, 30 passed | all but `check-views-top` (8.1 ps against 8); tolerance 15.7 and 32.0 ps at FF |
 | 1.2 | `signoff/dpd_id.toml` | not run: the 1.2 ECO stops on the mended 1.1 layout | not run | not run |
 | 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
 | 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
