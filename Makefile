@@ -299,13 +299,15 @@ $(I)/1_synth.v: $(I)/sums/1_synth
 	@BUILD_DIR=$(I) RTL_FILES="$(ID_RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(I)/logs/1_synth.log | \
 	  sed -un '/^synth: /p'
 
-# The ECO on the 1.1 layout: each new version bit ORs the register-0 decode into the bit's read value
+# The ECO on the 1.1 layout: each new version bit takes one gate, chosen by function against the
+# synthesis of the patched RTL and proved equal to it, and its nets route on M4 at most
 id_value = $$(sed -n "s/.*BLOCK_ID = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1) | tr -d _)
-$(eval $(call id_inputs,6_final,$(E)/6_final.odb $(E)/6_final.def rtl/dpd_regs.sv $(I)/src/rtl/dpd_regs.sv \
-  flow/eco_id.py flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
+$(eval $(call id_inputs,6_final,$(E)/6_final.odb $(E)/6_final.def $(I)/1_synth.v rtl/dpd_regs.sv $(I)/src/rtl/dpd_regs.sv \
+  flow/eco_id.py flow/eco_cone.py flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
 $(I)/6_final.odb: $(I)/sums/6_final
 	@echo "flow: id_eco"
 	@ID_OLD=$(call id_value,rtl/dpd_regs.sv) ID_NEW=$(call id_value,$(I)/src/rtl/dpd_regs.sv) \
+	  ID_REFERENCE=$(I)/1_synth.v ECO_ROUTE_TOP=M4 \
 	  BUILD_DIR=$(I) ECO_START=$(E)/6_final.odb openroad -python -no_init -exit flow/eco_id.py 2>&1 | \
 	  tee $(I)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
 	@python3 flow/eco_net_diff.py $(E)/6_final.def $(I)/6_final.def $(I)/nets_changed.txt
@@ -507,6 +509,13 @@ ci-flow: $(B)/4_2_scan.odb
 	$(MAKE) signoff-early EARLY_ODB=$(B)/4_2_scan.odb
 	$(MAKE) check-reset-fanout FANOUT_NETLIST=$(B)/1_synth.v
 	$(MAKE) test-check-reset-fanout
+	$(MAKE) test-eco-cone
+
+# The prover that the ID ECO chooses its edit with must prove equal cones equal and find a
+# counterexample in unequal ones
+.PHONY: test-eco-cone
+test-eco-cone:
+	@python3 tests/eco_cone/run.py build/checks/eco_cone
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(B)/4_3_place.odb

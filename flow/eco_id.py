@@ -1,8 +1,7 @@
 # ID ECO: set the version field's new bits
 
-import itertools
 import os
-import re
+import random
 import sys
 import time
 
@@ -10,82 +9,13 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cone import (ConeError, layout_netlist, liberty_functions, prove_equal, register_key,  # noqa: E402
+                      synthesis_netlist, work_folder)
 from eco_route_nets import cell_places, fail, route_nets, run  # noqa: E402
 
-NEW_CELL = "OR2x2_ASAP7_75t_L"
-ADDRESS_BITS = range(2, 10)
 
-# Functions of the cells met in the address decode
-FUNCTIONS = {
-    "INV": lambda v: not v[0],
-    "BUF": lambda v: v[0],
-    "AND": all,
-    "NAND": lambda v: not all(v),
-    "OR": any,
-    "NOR": lambda v: not any(v),
-}
-
-
-def is_flop(inst):
-    return re.match(r"(SDF|DFF)", inst.getMaster().getName()) is not None
-
-
-def driver(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
-
-
-def inputs(inst):
-    return {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
-            if iterm.isInputSignal() and iterm.getNet() is not None}
-
-
-def function_of(master):
-    match = re.match(r"(INV|BUF|NAND|NOR|AND|OR)(\d*)x", master)
-    return FUNCTIONS[match.group(1)] if match else None
-
-
-def evaluate(net, values, seen):
-    """The net's value from the address register outputs in values, or None outside that cone."""
-    name = net.getName()
-    if name in values:
-        return values[name]
-    if name in seen:
-        return seen[name]
-    source = driver(net)
-    if source is None:
-        return None
-    function = function_of(source.getInst().getMaster().getName())
-    if function is None:
-        return None
-    pins = inputs(source.getInst())
-    levels = []
-    for pin in sorted(pins):
-        level = evaluate(pins[pin], values, seen)
-        if level is None:
-            return None
-        levels.append(level)
-    seen[name] = bool(function(levels))
-    return seen[name]
-
-
-def fan_in(net, depth):
-    """Nets in the cone of a net, up to depth gates back, stopping at flip-flops."""
-    found, frontier = [net], [net]
-    for _ in range(depth):
-        following = []
-        for item in frontier:
-            source = driver(item)
-            if source is None or is_flop(source.getInst()):
-                continue
-            for pin_net in inputs(source.getInst()).values():
-                if pin_net not in found:
-                    found.append(pin_net)
-                    following.append(pin_net)
-        frontier = following
-    return found
+VECTORS = 8192
+EDITS = {"OR": "OR2x2_ASAP7_75t_L", "AND": "AND2x2_ASAP7_75t_L"}
 
 
 def register(registers, name):
@@ -94,14 +24,29 @@ def register(registers, name):
     return registers[name]
 
 
-def read_value_input(registers, bit):
-    """The AND3 gate of a read-data bit that takes the register value, or None for another form."""
-    flop = register(registers, f"resp_rdata[{bit}]")
-    merge = driver(inputs(flop)["D"]).getInst()
-    if not merge.getMaster().getName().startswith("OA21"):
-        return None
-    read = driver(inputs(merge)["A1"]).getInst()
-    return read if read.getMaster().getName().startswith("AND3") else None
+def wire_level(net):
+    """The highest routing level of a net's wire, 0 for a net without one."""
+    level = 0
+    wire = net.getWire()
+    if wire is None:
+        return level
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                layer = via.getTopLayer()
+            else:
+                layer = shape.shape.getTechLayer()
+            level = max(level, layer.getRoutingLevel())
+    return level
+
+
+def popcount(value):
+    return bin(value).count("1")
 
 
 def main():
@@ -127,72 +72,185 @@ def main():
     if turned_off or not turned_on:
         fail("this edit only turns version bits on")
 
-    # Find each read-data bit's register-value input
-    # The two read qualifiers (a register read in register space, and no window answer) are the
-    # inputs that every bit's AND3 shares; the third input is the bit's register value.
-    registers = {inst.getName().replace("\\", "").split("$")[0]: inst for inst in block.getInsts()
-                 if is_flop(inst)}
-    reads = {bit: read_value_input(registers, bit) for bit in range(32)}
-    reads = {bit: inst for bit, inst in reads.items() if inst is not None}
-    for bit in turned_on:
-        if bit not in reads:
-            fail(f"resp_rdata[{bit}] is not fed by an OA21 gate whose first term is an AND3 gate")
-    shared = set.intersection(*(set(n.getName() for n in inputs(inst).values()) for inst in reads.values()))
-    if len(shared) != 2:
-        fail(f"the read terms share {len(shared)} nets, not the two qualifiers")
-    value_pins = {}
-    for bit, inst in reads.items():
-        own = [(pin, net) for pin, net in inputs(inst).items() if net.getName() not in shared]
-        if len(own) != 1:
-            fail(f"resp_rdata[{bit}]'s read term has {len(own)} value inputs")
-        value_pins[bit] = (inst, *own[0])
-    print(f"eco: read qualifiers {', '.join(sorted(shared))}")
+    # Read the layout and the synthesis of the changed RTL as functions of their registers
+    # Register names match between the two; gate and net names do not. The reference is the
+    # patched RTL synthesized with the layout's own script.
+    reference_file = os.environ["ID_REFERENCE"]
+    if not os.path.isfile(reference_file):
+        fail(f"{reference_file} is missing")
+    libraries = run(design, "source flow/platform.tcl; concat [corner_libs SS] $macro_libs").split()
+    try:
+        functions, sequential = liberty_functions(libraries)
+        layout = layout_netlist(block, functions, sequential)
+        reference = synthesis_netlist(reference_file, "dpd", libraries, functions, sequential, work_folder(build_dir))
+    except ConeError as error:
+        fail(str(error))
+    print(f"eco: read {len(layout.gates)} gates of the layout and {len(reference.gates)} of {reference_file}")
+    registers = {register_key(inst.getName()): inst for inst in block.getInsts()
+                 if inst.getMaster().getName() in sequential}
+    read_data = [f"resp_rdata[{bit}]" for bit in range(32)]
+    for name in read_data:
+        if name not in layout.data or name not in reference.data:
+            fail(f"{name} has no D input in the layout or the reference")
 
-    # Find the decode of register number 0 in the cones of the bits that ID already sets
-    # It is the net whose value over the eight address bits is 1 only at register number 0.
-    address = {}
-    for bit in ADDRESS_BITS:
-        flop = register(registers, f"req_addr[{bit}]")
-        for iterm in flop.getITerms():
-            if iterm.isOutputSignal() and iterm.getNet() is not None:
-                address[bit] = (iterm.getNet().getName(), iterm.getMTerm().getName() == "QN")
-    candidates = set()
+    # Random vectors over every register, port and macro output
+    # Half of them address register number 0 and a quarter one of registers 0 to 15, where the block's
+    # registers lie. The address register is the request's, req_addr[11:2]; the other terms of a
+    # register read are random. The vectors only sort the candidate edits: each edit taken is proved.
+    mask = (1 << VECTORS) - 1
+    generator = random.Random(1)
+    address_names = [f"req_addr[{bit}]" for bit in range(2, 12)]
+    for name in address_names:
+        register(registers, name)
+    address_zero = generator.getrandbits(VECTORS)
+    address_low = generator.getrandbits(VECTORS) & ~address_zero & mask
+    variables = sorted({variable for variable, _ in layout.cuts.values()} |
+                       {variable for variable, _ in reference.cuts.values()})
+    env = {}
+    for name in variables:
+        env[name] = generator.getrandbits(VECTORS)
+        if name in address_names:
+            env[name] &= ~address_zero & mask
+            if int(name[9:-1]) >= 6:
+                env[name] &= ~address_low & mask
+
+    def function_of(netlist, name, edits=None):
+        try:
+            return netlist.value(netlist.data[name], env, {}, edits) & mask
+        except (ConeError, KeyError) as error:
+            fail(f"{name}: cannot evaluate its D input: {error}")
+
+    # The bits that stay must already match the reference: that checks the vectors and the names
+    targets = {}
+    for bit, name in enumerate(read_data):
+        target = function_of(reference, name)
+        now = function_of(layout, name)
+        if bit in turned_on:
+            on = popcount(target & ~now & mask)
+            if not on or target & ~now & mask != target ^ now:
+                fail(f"{name}: the reference differs from the layout on {popcount(target ^ now)} vectors, "
+                     f"{on} of them turning the bit on")
+            targets[bit] = target
+            print(f"eco: {name}: the reference turns the bit on in {on} of {VECTORS} vectors")
+        elif target != now:
+            fail(f"{name}: the layout differs from the reference on {popcount(target ^ now)} vectors, "
+                 "though the edit leaves the bit")
+    print(f"eco: the {32 - len(turned_on)} read-data bits that stay match the reference on {VECTORS} vectors")
+
+    # Nets that may select the new value
+    # They lie in the cones of the bits that ID sets and of the changed bits, and are 1 (for an OR2)
+    # or 0 (for an AND2) on every vector on which the reference turns a changed bit on. Each is
+    # routed again with the edit, as is the net that the edited pin leaves, so both must be
+    # routed on the layers that the edit may use.
+    top = os.environ.get("ECO_ROUTE_TOP", "")
+    top_level = database.getTech().findLayer(top).getRoutingLevel() if top else 99
+    turning_on = 0
+    for bit in turned_on:
+        turning_on |= targets[bit] & ~function_of(layout, read_data[bit]) & mask
+    pool = set()
     for bit in range(32):
-        if (old_id >> bit) & 1:
-            data = inputs(register(registers, f"resp_rdata[{bit}]"))["D"]
-            candidates.update(fan_in(data, 8))
-    decodes = []
-    for net in sorted(candidates, key=lambda item: item.getName()):
-        matches = True
-        for levels in itertools.product((False, True), repeat=len(ADDRESS_BITS)):
-            values = {name: level != inverted for (name, inverted), level in zip(address.values(), levels)}
-            result = evaluate(net, values, {})
-            if result is None or result != (not any(levels)):
-                matches = False
+        if (old_id >> bit) & 1 or bit in turned_on:
+            pool.update(net for net, _ in layout.cone(layout.data[read_data[bit]], 10))
+    selects = {"OR": [], "AND": []}
+    values = {}
+    for net in sorted(pool):
+        try:
+            value = layout.value(net, env, {}) & mask
+        except (ConeError, KeyError) as error:
+            fail(f"{net}: cannot evaluate: {error}")
+        values[net] = value
+        if wire_level(block.findNet(net)) > top_level:
+            continue
+        if value & turning_on == turning_on:
+            selects["OR"].append(net)
+        if not value & turning_on:
+            selects["AND"].append(net)
+    print(f"eco: {len(pool)} nets in the cones, {len(selects['OR'])} may select an OR2 and "
+          f"{len(selects['AND'])} an AND2 within {top or 'every layer'}")
+
+    # Choose each bit's edit by function
+    # An edit is one new gate on one input pin in the bit's cone, the flip-flop's D pin included:
+    # an OR2 or an AND2 of the pin's net with a select net. The edit chosen gives the flip-flop's D
+    # input the reference's function on every vector, and is the one whose new gate lies nearest to
+    # the select net's driver, then nearest to the flip-flop. The proof of the whole netlist is the
+    # sign-off's equivalence check.
+    def place_of(instance):
+        box = block.findInst(instance).getBBox()
+        return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+    choices = {}
+    cones = {}
+    names = {}
+    work = work_folder(build_dir)
+    for bit in turned_on:
+        name = read_data[bit]
+        flop = registers[name]
+        pins = [(0, flop.getName(), "D", layout.data[name])]
+        for out_net, distance in layout.cone(layout.data[name], 10):
+            instance, _, _, inputs = layout.gates[out_net]
+            pins += [(distance + 1, instance, pin, inputs[pin]) for pin in sorted(inputs)]
+        tried = 0
+        passing = []
+        for distance, instance, pin, value_net in pins:
+            if wire_level(block.findNet(value_net)) > top_level:
+                continue
+            for kind in ("OR", "AND"):
+                for select_net in selects[kind]:
+                    if select_net == value_net:
+                        continue
+                    if select_net not in cones:
+                        cones[select_net] = {layout.gates[item][0] for item, _ in layout.cone(select_net, 64)}
+                    if instance in cones[select_net]:
+                        continue
+                    tried += 1
+                    if instance == flop.getName():
+                        value = function_of(layout, name)
+                        result = (value | values[select_net] if kind == "OR" else value & values[select_net]) & mask
+                    else:
+                        result = function_of(layout, name, {(instance, pin): (kind, select_net)})
+                    if result == targets[bit]:
+                        x, y = place_of(instance)
+                        sx, sy = place_of(layout.gates[select_net][0])
+                        passing.append((abs(x - sx) + abs(y - sy), distance, instance, pin, kind, select_net, value_net))
+        if not passing:
+            fail(f"{name}: none of {tried} single-gate edits in its cone gives the reference's function")
+        passing.sort()
+        print(f"eco: {name}: {len(passing)} of {tried} edits give the reference's function on the vectors")
+        # Prove the candidates in order with Yosys's SAT solver, and take the first that is proved
+        reference_cone = reference.verilog(reference.data[name], "cone_b", names)
+        for number, candidate in enumerate(passing):
+            span, distance, instance, pin, kind, select_net, value_net = candidate
+            if instance == flop.getName():
+                edited = layout.verilog(layout.data[name], "cone_a", names, data_edit=(kind, select_net))
+            else:
+                edited = layout.verilog(layout.data[name], "cone_a", names, edits={(instance, pin): (kind, select_net)})
+            try:
+                proved = prove_equal(edited, reference_cone, work, f"{name}_{number}")
+            except ConeError as error:
+                fail(str(error))
+            print(f"eco:   {EDITS[kind]} of {value_net} and {select_net} on {instance}/{pin}, {span / 1000:.2f} um from "
+                  f"the select's driver: {'proved equal' if proved else 'a counterexample differs'}")
+            if proved:
+                choices[bit] = candidate[1:]
                 break
-        if matches:
-            decodes.append(net)
-    if not decodes:
-        fail("no net of the ID bits' cones decodes register number 0")
-    decodes.sort(key=lambda net: (driver(net).getInst().getMaster().getName().startswith("BUF"), net.getName()))
-    select = decodes[0]
-    print(f"eco: register number 0 decoded on {', '.join(net.getName() for net in decodes)}; using {select.getName()}")
+        if bit not in choices:
+            fail(f"{name}: no candidate edit is proved equal to the reference")
+        print(f"eco: {name}: using {EDITS[kind]} of {value_net} and {select_net} on {instance}/{pin}, {distance} gates "
+              f"from the flip-flop")
 
     # A metal-only edit needs a gate input on a tie net in the cone
     ties = 0
     for bit in turned_on:
-        for net in fan_in(value_pins[bit][2], 6):
-            source = driver(net)
-            if source is not None and source.getInst().getMaster().getName().startswith("TIE"):
+        for net, _ in layout.cone(choices[bit][5], 6):
+            if layout.gates[net][1].startswith("TIE"):
                 ties += 1
     if ties:
         fail(f"{ties} tie nets in the changed bits' cones: a metal-only edit may serve")
-    print(f"eco: no tie net in the cone of bits {turned_on}, so each takes one {NEW_CELL}")
+    print(f"eco: no tie net in the cone of bits {turned_on}, so each takes one new gate")
 
     # Place each new gate on filler cells next to the gate that it feeds
     fill_cells = run(design, "source flow/settings.tcl; set fill_cells").split()
-    master = database.findMaster(NEW_CELL)
-    removed, added, nets = [], [], [select.getName()]
+    removed, added, nets = [], [], []
     fill_rows = {}
     for inst in block.getInsts():
         if inst.getMaster().getName() in fill_cells:
@@ -200,7 +258,13 @@ def main():
     for row in fill_rows.values():
         row.sort(key=lambda inst: inst.getLocation()[0])
     for bit in turned_on:
-        read, pin, value = value_pins[bit]
+        _, instance, pin, kind, select_name, value_name = choices[bit]
+        read = block.findInst(instance)
+        value = block.findNet(value_name)
+        select = block.findNet(select_name)
+        master = database.findMaster(EDITS[kind])
+        if read is None or value is None or select is None or master is None:
+            fail(f"bit {bit}: {instance}, {value_name}, {select_name} or {EDITS[kind]} is not in the database")
         target = read.getBBox()
         rows = []
         for row in block.getRows():
@@ -230,7 +294,7 @@ def main():
         for inst in covered:
             removed.append(inst.getName())
             odb.dbInst_destroy(inst)
-        cell = odb.dbInst_create(block, master, f"eco_id_or_{bit}")
+        cell = odb.dbInst_create(block, master, f"eco_id_{kind.lower()}_{bit}")
         cell.setOrient(orient)
         cell.setLocation(x, y)
         cell.setPlacementStatus("PLACED")
@@ -242,10 +306,22 @@ def main():
         cell.findITerm("B").connect(select)
         cell.findITerm("Y").connect(net)
         added.append(cell.getName())
-        nets += [value.getName(), net.getName()]
+        nets += [name for name in (select.getName(), value.getName(), net.getName()) if name not in nets]
         print(f"eco: bit {bit}: {cell.getName()} at ({x / 1000:.3f}, {y / 1000:.3f}) um, {distance / 1000:.2f} um from "
               f"{read.getName()}, on {len(covered)} fillers; {read.getName()}/{pin} now takes "
-              f"{value.getName()} OR {select.getName()}")
+              f"{value.getName()} {kind} {select.getName()}")
+
+    # The edited netlist must give every read-data bit the reference's function: proved bit by bit
+    edited = layout_netlist(block, functions, sequential)
+    for bit, name in enumerate(read_data):
+        try:
+            proved = prove_equal(edited.verilog(edited.data[name], "cone_a", names),
+                                 reference.verilog(reference.data[name], "cone_b", names), work, f"final_{bit}")
+        except ConeError as error:
+            fail(str(error))
+        if not proved:
+            fail(f"{name}: the edited layout differs from the reference")
+    print("eco: the edited layout's 32 read-data inputs are proved equal to the reference's")
 
     # Connect the supplies and fill the gaps left beside the new gates
     run(design, "global_connect")
@@ -262,7 +338,7 @@ def main():
           f"({', '.join(added)})")
 
     # Route the changed nets with every other net held
-    nets = route_nets(design, nets, build_dir, start, new_cells=added)
+    nets = route_nets(design, nets, build_dir, start, new_cells=added, rounds=5)
 
     # Check that only the listed cells differ from the start
     now = cell_places(block)
@@ -272,7 +348,8 @@ def main():
         fail(f"cells other than the edit differ from the start: {changed[:5]}")
     with open(f"{build_dir}/edit.txt", "w") as handle:
         handle.write(f"# ID ECO, written by flow/eco_id.py\nid 0x{old_id:08X} 0x{new_id:08X}\n")
-        handle.write(f"select {select.getName()}\n")
+        for bit, (_, instance, pin, kind, select_name, value_name) in sorted(choices.items()):
+            handle.write(f"edit {bit} {EDITS[kind]} {value_name} {select_name} {instance}/{pin}\n")
         for name in removed:
             handle.write(f"removed {name}\n")
         for name in added:

@@ -164,7 +164,9 @@ def route_once(design, names, build_dir):
     # check would reject the held nets' guides above it (DRT-0155).
     full = run(design, "set max_routing_layer")
     high = os.environ.get("ECO_ROUTE_TOP") or full
-    run(design, f"set_routing_layers -signal {low}-{high} -clock M4-{high}")
+    tech = design.getBlock().getDataBase().getTech()
+    clock_low = "M4" if tech.findLayer(high).getRoutingLevel() > tech.findLayer("M4").getRoutingLevel() else low
+    run(design, f"set_routing_layers -signal {low}-{high} -clock {clock_low}-{high}")
     run(design, f"global_route -congestion_report_file {build_dir}/eco_overflow.rpt -verbose")
     run(design, f"detailed_route -no_pin_access -output_drc {build_dir}/eco_route_drc.rpt -verbose 1")
     answer = run(design, "detailed_route_num_drvs").strip()

@@ -24,20 +24,23 @@ synth = "build/dpd_id/1_synth.v"
 odb = "$id/6_final.odb"
 gds = "$id/6_final.gds"
 
-# The ECO sets bit 5 of the ID register's version field (0x44504401 to 0x44504421). The read value
-# of resp_rdata[5] gains an OR2 gate with the decode of register number 0, placed on three filler
-# cells next to the AND3 gate that it feeds, whose six sites it fills exactly. Four nets are routed
-# again on M1 to M3 and the vias V1 and V2 (flow/eco_net_diff.py lists them): the new gate's output,
-# its two inputs, and a neighbour that the first route came too close to.
-# `layers` names the layers held unchanged: M4 to M9 and the vias V3 to V9.
+# The ECO sets bit 5 of the ID register's version field (0x44504401 to 0x44504421). flow/eco_id.py
+# chooses the edit by function: one AND2 gate (eco_id_and_5) on the register-value input of
+# resp_rdata[5]'s read gate, with the decode of register number 0 (low at register 0), proved equal
+# to the synthesis of the patched RTL for all 32 read-data bits. It stands on three filler cells
+# next to the gate that it feeds, whose six sites it fills exactly. Four nets are routed again on M1
+# to M4 and the vias V1 to V3 (flow/eco_net_diff.py lists them): the new gate's output, its two
+# inputs, and a neighbour that the first route came too close to. The decode net is the only net of
+# the layout with that function, and the 1.1 layout routes it on M4, so M4 and V3 are not held.
+# `layers` names the layers held unchanged: M5 to M9 and the vias V4 to V9.
 # base_layers and logic are not kept, since a cell is added to the read logic, and netlist is not
 # kept, since the gate adds a net and moves a pin. The three displaced fillers need no exception: placement and the
 # cell figures leave fill cells out.
 [frozen]
 start = "build/dpd_eco/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.2 is a functional ECO on the 1.1 layout that adds one OR2 gate (eco_id_or_5) to the read logic of ID bit 5, on the sites of three removed filler cells, and routes four nets again on M1 to M3"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.2 is a functional ECO on the 1.1 layout that adds one AND2 gate (eco_id_and_5) to the read logic of ID bit 5, on the sites of three removed filler cells, and routes four nets again on M1 to M4, among them the decode of register number 0, which the 1.1 layout routes on M4"
 
 # One gate for the one version bit turned on, on the three fillers whose sites it takes exactly, so
 # no filler is added; the removed fillers are not counted
