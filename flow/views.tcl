@@ -120,33 +120,53 @@ if {$mode ne "func" && !([info exists ::env(VIEW_TEST_MODELS)] && $::env(VIEW_TE
   exit
 }
 
-# Give the clock ports the slew of the port driver
-# The model leaves the driver's delay to the top, but an ideal edge at the clock ports would make every
-# clock-to-output arc fast. SDC cannot remove a driving cell, so the timer's own command clears it once
-# the slews are read.
+# Give every input port the slew of the port driver
+# The model leaves the driver's delay to the top, but an ideal edge at a port would make every
+# clock-to-output arc fast at the clock ports, and every check arc at a data input was computed with
+# no slew at its pins, while a top's driver gives one. SDC cannot remove a driving cell, so the
+# timer's own command clears it once the slews are read.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_ports [get_full_name $source]]
   }
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $clock_ports
-foreach port $clock_ports {
+set input_ports [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $input_ports
+set port_slews {}
+foreach port $input_ports {
   set slews {}
   foreach side {min max} {
     foreach edge {rise fall} {
       dict set slews $side $edge [get_property $port slew_${side}_$edge]
     }
   }
+  dict set port_slews [get_full_name $port] $slews
+}
+foreach port $input_ports {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
-  dict for {side edges} $slews {
+  dict for {side edges} [dict get $port_slews [get_full_name $port]] {
     dict for {edge slew} $edges {
       set_input_transition -$side -$edge $slew $port
     }
   }
-  puts [format "views: %s slew %.1f to %.1f ps" [get_full_name $port] \
-    [tcl::mathfunc::min {*}[dict values [dict get $slews min]]] [tcl::mathfunc::max {*}[dict values [dict get $slews max]]]]
 }
+foreach port $clock_ports {
+  set slews [concat {*}[dict values [dict get $port_slews [get_full_name $port]]]]
+  set values [lmap {edge slew} $slews {set slew}]
+  puts [format "views: %s slew %.1f to %.1f ps" [get_full_name $port] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+set values {}
+foreach port $input_ports {
+  if {$port ni $clock_ports} {
+    dict for {side edges} [dict get $port_slews [get_full_name $port]] {
+      lappend values {*}[dict values $edges]
+    }
+  }
+}
+puts [format "views: %d data inputs, slew %.1f to %.1f ps" [expr {[llength $input_ports] - [llength $clock_ports]}] \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # Write the timing model of the corner
 write_timing_model -library_name ${design}_$model -cell_name $design $views/${design}_$model.lib
