@@ -10,11 +10,10 @@ faults of the earlier layouts (README, section Release), are those of releases 1
 release run, the run ``2026-12-26-mended-rtl`` in the table of runs: release 1.0 from synthesis on a clean checkout,
 and release 1.1 as its layout with a metal-only ECO that centres the block's tolerance to skew between its two clock
 pins (section Release 1.1). The figures of releases 1.0 and 1.1 in these notes come from that run. Release 1.2 is the
-layout of release 1.1 with a functional ECO that sets the version field of the ``ID`` register (section Release 1.2).
-Its ECO could not be applied to the mended 1.1 layout, so the only 1.2 layout is that of commit 8ca5585, built from
-the RTL before the mend, and its figures in these notes come from its release run, the run ``2026-12-25-release-1.2``
-(release 1.2 record). Until 1.2 is laid out again, take the mended 1.1 views for a top that needs the mended
-function. Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
+mended 1.1 layout with a functional ECO that sets the version field of the ``ID`` register (section Release 1.2),
+made and signed off on the same build in the run ``2026-12-26-release-1.2-mended`` (the mended 1.2 record), which
+also wrote every configuration's views again. The figures of release 1.2 and of the views in these notes come from
+that run. Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
 names its run.
 
 Release 2.0 is the 1,000 MHz grade of the block, with the same die, pins and function. The section 1,000 MHz grade
@@ -51,7 +50,8 @@ collapses every layer but M7 into one rectangle over the outline. Every file is 
      - pin order, one line per pin
    * - ``dpd_ss.lib``, ``dpd_ff.lib``
      - timing models of the ``func`` mode (libraries ``dpd_ss`` at 0.63 V and 100 C, ``dpd_ff`` at 0.77 V and 0 C,
-       cell ``dpd``), written with the driver's slew at the clock ports but without any driver delay
+       cell ``dpd``), written with the ``BUFx2_ASAP7_75t_L`` driver's slew at every input port but without any
+       driver delay, so the check arcs at the data inputs hold that slew
    * - ``dpd_ss_ocv.txt``, ``dpd_ff_ocv.txt``
      - each port's setup and hold guard in ps at that corner. The models carry no OCV derates and only the latest
        clock-to-output arc, so you must move each port's maximum delay later by its setup guard and its minimum delay
@@ -373,14 +373,14 @@ every chain. No ATPG was run, so the pattern count and the fault coverage are no
 Layout figures
 --------------
 
-The tables below hold the figures that change with the layout. Every one comes from the release 1.2 run, either
+The tables below hold the figures that change with the layout. Every one comes from the mended 1.2 run, either
 from the sign-off of the 1.2 configuration and the project's checks on the 1.2 layout in that run, or from ``make
 layout-figures FINAL_ODB=build/dpd_id/6_final.odb VIEWS_DIR=build/dpd_id/views`` on that run's build, which reads the
 1.2 database with its views' SPEF and the ``func`` constraints, one corner a session. Release 1.2 left every figure of
-release 1.1 in these tables unchanged unless a table says otherwise. Where a table gives a figure of release 1.0 beside,
-that figure comes from the mended-RTL release run.
+the mended release 1.1 in these tables unchanged unless a table says otherwise. Where a table gives a figure of
+release 1.0 beside, that figure comes from the mended-RTL release run.
 
-.. list-table:: Clock insertion in ps (release 1.2 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
+.. list-table:: Clock insertion in ps (mended 1.2 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
    extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column from the
    mended-RTL release run)
    :header-rows: 1
@@ -394,55 +394,55 @@ that figure comes from the mended-RTL release run.
      - Mean at the registers, 1.0
    * - ``core_clk``
      - SS
-     - 304.6
-     - 280.0 to 323.7
-     - 23.1
-     - 243.5 to 310.2
+     - 310.7
+     - 275.9 to 332.8
+     - 31.8
+     - 242.6 to 319.4
      - 310.7
    * - ``core_clk``
      - TT
-     - 224.7
+     - 229.8
      -
-     - 17.7
+     - 22.9
      -
      - 229.8
    * - ``core_clk``
      - FF
-     - 178.9
-     - 163.5 to 198.2
-     - 14.2
-     - 147.0 to 192.9
+     - 183.3
+     - 163.9 to 196.5
+     - 17.4
+     - 147.8 to 191.9
      - 183.3
    * - ``axi_clk``
      - SS
-     - 293.2
-     - 290.4 to 296.0
-     - 2.8
-     - 284.6 to 297.7
+     - 305.1
+     - 301.7 to 307.0
+     - 3.4
+     - 296.2 to 308.9
      - 324.9
    * - ``axi_clk``
      - TT
-     - 217.1
+     - 228.2
      -
-     - 2.6
+     - 2.7
      -
      - 243.0
    * - ``axi_clk``
      - FF
-     - 171.8
-     - 169.7 to 174.4
-     - 2.6
-     - 166.8 to 175.2
+     - 183.2
+     - 180.8 to 185.0
+     - 2.4
+     - 178.0 to 185.9
      - 194.9
 
-The mean ``axi_clk`` insertion is 11.3 ps below the ``core_clk`` one at SS and 7.0 ps below it at FF; in release 1.0
+The mean ``axi_clk`` insertion is 5.6 ps below the ``core_clk`` one at SS and 0.1 ps below it at FF; in release 1.0
 it was 14.1 ps and 11.7 ps above. The register figures are the means of the early and late arrivals with the
 ``BUFx2_ASAP7_75t_L`` that the constraints put at each clock port, while the timing models leave that driver's delay
 out (section Hand-off views), so the two ranges differ by some picoseconds. The models' ``core_clk`` range also covers
 the macros' clock pins, which the tree clocks about 30 ps ahead of the registers for the macros' input hold. Balance
 to the register means.
 
-.. list-table:: Slack between the clocks in ps (release 1.2 run: ``make layout-figures`` on the 1.2 layout;
+.. list-table:: Slack between the clocks in ps (mended 1.2 run: ``make layout-figures`` on the 1.2 layout;
    mended-RTL release run for the 1.0 columns)
    :header-rows: 1
 
@@ -454,17 +454,17 @@ to the register means.
      - SS hold, 1.0
      - FF hold, 1.0
    * - ``core_clk`` to ``axi_clk``
-     - +646.5
-     - +53.2
-     - +867.4
-     - +20.3
+     - +629.5
+     - +49.9
+     - +864.7
+     - +15.7
      - +29.2
      - +3.4
    * - ``axi_clk`` to ``core_clk``
-     - +359.9
-     - +65.0
-     - +722.7
-     - +27.4
+     - +322.7
+     - +72.2
+     - +700.6
+     - +32.0
      - +90.9
      - +43.1
 
@@ -472,7 +472,7 @@ When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from `
 difference; when it arrives earlier, the hold checks from ``axi_clk`` to ``core_clk`` lose it. Both figures already
 allow for the 8 ps hold uncertainty. So release 1.2 tolerates this skew between the pins:
 
-.. list-table:: Tolerance to skew between the clock pins in ps (release 1.2 run,
+.. list-table:: Tolerance to skew between the clock pins in ps (mended 1.2 run,
    ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.2``; release 1.0 from ``make layout-figures`` in
    the mended-RTL release run)
    :header-rows: 1
@@ -482,51 +482,51 @@ allow for the 8 ps hold uncertainty. So release 1.2 tolerates this skew between 
      - ``axi_clk`` early, at most
      - Release 1.0
    * - SS
-     - 53.2
-     - 65.0
+     - 49.9
+     - 72.2
      - 29.2 late, 90.9 early
    * - FF
-     - 20.3
-     - 27.4
+     - 15.7
+     - 32.0
      - 3.4 late, 43.1 early
 
-The FF window binds: hold the two pins within 20.3 ps of each other, either way. The setup between the clocks has
+The FF window binds: hold the two pins within 15.7 ps of each other, either way. The setup between the clocks has
 hundreds of picoseconds to spare at every corner.
 
-.. list-table:: Timing, slews and trees (release 1.2 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
+.. list-table:: Timing, slews and trees (mended 1.2 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
    ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures`` on the 1.2 layout)
    :header-rows: 1
 
    * - Figure
      - Value
    * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
-     - +41.5 ps (``func``, SS)
+     - +33.2 ps (``func``, SS)
    * - worst hold slack
-     - +7.5 ps (FF, ``cap_wr_data[32]`` into the data input of the macro ``u_cap_ref2.u_macro``); release 1.0 in
-       the mended-RTL release run has +2.2 ps (FF, ``cap_wr_data[61]`` into the data input of the same macro)
+     - +2.2 ps (FF, ``cap_wr_data[61]`` into the data input of the macro ``u_cap_ref2.u_macro``), as in release 1.0
    * - worst slew of any pin
-     - 285.8 ps at SS, against the Liberty limit of 320 ps
+     - 293.0 ps at SS, against the Liberty limit of 320 ps
    * - worst load of a driver
-     - 18.05 fF at FF and 15.67 fF at SS, against 23.04 fF
+     - 15.22 fF at FF and 13.29 fF at SS, against 23.04 fF
    * - worst slew at any pin of either clock tree
-     - 70.8 ps at SS, 64.3 ps at TT and 63.3 ps at FF in both modes, against the constraints' 80 ps
+     - 63.4 ps at SS, 56.2 ps at TT and 53.7 ps at FF in both modes, against the constraints' 80 ps
    * - worst slew at a register clock pin, TT
-     - 46.6 ps, against the sign-off's bar of 60 ps
+     - 50.3 ps, against the sign-off's bar of 60 ps
    * - ``core_clk`` tree
-     - 1,031 ``BUFx12_ASAP7_75t_L``, 80 ``BUFx4_ASAP7_75t_L`` delay buffers, 9 ``BUFx16f_ASAP7_75t_L`` macro clock
-       buffers and 46 clock gates, at most 10 cells from the pin, for 8,469 registers and 14 macro clock pins
+     - 1,033 ``BUFx12_ASAP7_75t_L`` and 11 ``BUFx12_ASAP7_75t_SL``, 101 ``BUFx4_ASAP7_75t_L`` delay buffers,
+       9 ``BUFx16f_ASAP7_75t_L`` macro clock buffers and 46 clock gates, at most 11 cells from the pin, for 8,467
+       registers and 14 macro clock pins
    * - ``axi_clk`` tree
-     - 10 ``BUFx4_ASAP7_75t_L`` delay buffers, nine of them in the path since release 1.1 and the last left without a
-       load, and 9 ``BUFx12_ASAP7_75t_L``, at most 11 cells from the pin, for 111 registers
+     - 11 delay buffers (7 ``BUFx4_ASAP7_75t_L`` and, nearest the pin, 4 ``BUFx4_ASAP7_75t_SL``), ten of them in the
+       path since release 1.1 and the last left without a load, and 9 ``BUFx12_ASAP7_75t_L``, at most 12 cells from
+       the pin, for 111 registers
    * - hold buffers
-     - 2,346 ``HB4xp67_ASAP7_75t_L``
+     - 2,334 ``HB4xp67_ASAP7_75t_L``
    * - cells
-     - 70,980 placed cells, 9,898.8 um2, 54.1% of the core with the macros (release 1.1 in the
-       mended-RTL release run: 71,248 cells, 9,926.8 um2)
+     - 71,249 placed cells, 9,926.9 um2, 54.2% of the core with the macros (release 1.1: 71,248 cells, 9,926.8 um2)
    * - M7 shapes
-     - 274 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,563 shapes in the abstract
+     - 326 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,581 shapes in the abstract
 
-.. list-table:: Static drop (release 1.2 run: sign-off check ``ir`` of the 1.2 configuration; release 1.0 in the
+.. list-table:: Static drop (mended 1.2 run: sign-off check ``ir`` of the 1.2 configuration; release 1.0 in the
    mended-RTL release run: 1.40% VDD, 1.27% VSS)
    :header-rows: 1
 
@@ -534,13 +534,13 @@ hundreds of picoseconds to spare at every corner.
      - VDD
      - VSS
    * - the block's worst drop
-     - 1.35% (9.46 mV), at the macro clock buffer ``clkbuf_macro_2_0``
-     - 1.26% (8.85 mV), at the same buffer
+     - 1.40% (9.80 mV), at the macro clock buffer ``clkbuf_macro_2_0``
+     - 1.27% (8.92 mV), at the same buffer
    * - left to the top, of 2.5% (17.5 mV at 0.7 V)
-     - 1.15 points (8.04 mV)
-     - 1.24 points (8.65 mV)
+     - 1.10 points (7.70 mV)
+     - 1.23 points (8.58 mV)
 
-.. list-table:: Power at TT on the workload, one instance (release 1.2 run: sign-off check ``power`` of the 1.2
+.. list-table:: Power at TT on the workload, one instance (mended 1.2 run: sign-off check ``power`` of the 1.2
    configuration; release 1.0 in the mended-RTL release run: 79.9 mW, of which 7.3 mW in the clock network and
    9.7 mW in sequential cells)
    :header-rows: 1
@@ -548,13 +548,13 @@ hundreds of picoseconds to spare at every corner.
    * - Part
      - Power
    * - total
-     - 79.8 mW (19.56 uJ over the 245.15 us of the workload), 319 mW for four instances
+     - 79.9 mW (19.59 uJ over the 245.15 us of the workload), 320 mW for four instances
    * - macros
      - 53.7 mW, of which 33.2 mW from their typical-only views and 20.5 mW the specification's macro powers
    * - clock network
-     - 7.2 mW
+     - 7.3 mW
    * - sequential cells
-     - 9.6 mW
+     - 9.7 mW
    * - combinational cells
      - 9.2 mW
    * - leakage, within the parts above
@@ -634,19 +634,19 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
 
    * - Part
      - 1,000 MHz grade
-     - 850 MHz block
+     - 850 MHz block (1.2)
    * - total
      - 90.4 mW
-     - 79.8 mW
+     - 79.9 mW
    * - macros
      - 59.4 mW
      - 53.7 mW
    * - clock network
      - 8.5 mW
-     - 7.2 mW
+     - 7.3 mW
    * - sequential cells
      - 11.4 mW
-     - 9.6 mW
+     - 9.7 mW
    * - combinational cells
      - 11.1 mW
      - 9.2 mW
@@ -655,10 +655,10 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
      - 1.2 mW
    * - SLVT share of the cells
      - 0.97%
-     - 0.00%
+     - 0.03%
    * - the block's worst static drop
      - 1.55%
-     - 1.35%
+     - 1.40%
 
 The drop leaves you 0.95 points of the 2.5% for the grade. The grade has 706 SLVT cells. Timing repair chose 705 of
 them, and the ECO stage swapped one ``XOR2x2_ASAP7_75t_L`` for its SLVT twin to meet setup at SS. No clock buffer is
@@ -812,16 +812,16 @@ release record).
      - Release 1.2
    * - total
      - 81.8 mW
-     - 79.8 mW
+     - 79.9 mW
    * - macros
      - 53.7 mW
      - 53.7 mW
    * - clock network
      - 7.6 mW
-     - 7.2 mW
+     - 7.3 mW
    * - sequential cells
      - 10.5 mW
-     - 9.6 mW
+     - 9.7 mW
    * - combinational cells
      - 9.9 mW
      - 9.2 mW
@@ -830,18 +830,18 @@ release record).
      - 1.2 mW
    * - SLVT share of the cells
      - 0.02%
-     - 0.00%
+     - 0.03%
    * - the block's worst static drop
      - 1.42% (VSS), 1.41% (VDD)
-     - 1.35%
+     - 1.40% (VDD)
 
 The drop leaves you 1.08 points of the 2.5%. The workload takes 190.5 us at the functional clock rates, so one
 adaptation costs about 7.8 uJ. Of the 14 SLVT cells, 11 are clock buffers from the tree stage's slew step (six
 drivers swapped for their SLVT twins and five second drivers placed beside them), and timing repair after the global
 route chose the other three.
 
-The views read by a top, with the guard files applied, stayed within 7.2 ps of flat timing at SS and FF over 277
-ports (SS setup of ``s_axis_ref1_tvalid``). The sign-off and the project's checks of the section What was checked
+The views read by a top, with the guard files applied, stayed within 4.0 ps of flat timing at SS and FF over 277
+ports (SS setup of ``scan_in[13]``), in the mended 1.2 run, which wrote the derivative's views again. The sign-off and the project's checks of the section What was checked
 passed on the derivative's layout as well, the DRC on 59 of its 294 windows. ``make checks-3.0`` also holds the TT
 and ``shift`` models to the netlist's pins, to both clocks' insertion and to the order FF below TT below SS within
 each mode (386 arcs). The top's reading covers the ``func`` models at SS and FF only. ``make lanes3`` rebuilds the derivative from a clean checkout. It needs release 1.0's
@@ -861,19 +861,22 @@ interface specification gives them, so release 1.2 reads 0x44504421. Releases 1.
      - Commit
      - ``ID``
    * - 1.0
-     - 198a3f1
+     - 9dbe75a
      - 0x44504401
    * - 1.1
-     - e330624
+     - 3a5bd80
      - 0x44504401
    * - 1.2
-     - 8ca5585
+     - dce4571
      - 0x44504421
 
-The change is a functional ECO on the 1.1 layout. The register's read logic for bit 5 takes one added
-``OR2x2_ASAP7_75t_L``, which ORs the decode of register number 0 into the bit's register value. It stands on the
-sites of three filler cells next to the gate that it feeds. The RTL of release 1.2 is release 1.0's with the new
-``ID`` value, and the sign-off proved the 1.2 netlist equivalent to it.
+The commits are those whose flow made each mended layout. The change is a functional ECO on the 1.1 layout. The
+register's read logic for bit 5 takes one added ``AND2x2_ASAP7_75t_L`` on the register-value input of the bit's read
+gate, which ANDs it with the decode of register number 0 (low at register 0), so that the bit reads 1 whenever
+register 0 is read. ``flow/eco_id.py`` chose that edit by function against the synthesis of the patched RTL and
+proved all 32 read-data inputs equal to it. The gate stands on the sites of three filler cells next to the gate that
+it feeds. The RTL of release 1.2 is release 1.0's with the new ``ID`` value, and the sign-off proved the 1.2 netlist
+equivalent to it.
 
 .. list-table:: What release 1.2 changes
    :header-rows: 1
@@ -881,13 +884,15 @@ sites of three filler cells next to the gate that it feeds. The RTL of release 1
    * - Changed
      - Not changed
    * - The ``ID`` value, the RTL constant that gives it, and the routed netlist and SPEF: one added gate
-       (``eco_id_or_5``) and four nets rerouted on M1 to M3 and the vias V1 and V2.
-     - Every other cell, its master and its place, taps included, and every other net's wires; M4 to M9 and the vias
-       V3 to V9, the supply grid and the M7 tracks left to the top.
-   * - The slack into the ``ID`` bit's register, which keeps over 470 ps of setup and 75 ps of hold at every corner.
-     - The clock trees and their insertion, and so the tolerance to skew between the clock pins (20.3 ps late and
-       27.4 ps early at FF); the pins, their order and shapes, the outline and the abstract; the worst setup
-       (+41.5 ps) and hold (+7.5 ps) slack, slews, the scan chains, the power and the static drop.
+       (``eco_id_and_5``) and four nets rerouted on M1 to M4 and the vias V1 to V3, among them the decode of register
+       number 0.
+     - Every other cell, its master and its place, taps included, and every other net's wires; M5 to M9 and the vias
+       V4 to V9, the supply grid and the M7 tracks left to the top.
+   * - The slack into the ``ID`` bit's register, which keeps 343.7 ps of setup and 118.3 ps of hold at SS, and
+       694.6 ps and 55.5 ps at FF.
+     - The clock trees and their insertion, and so the tolerance to skew between the clock pins (15.7 ps late and
+       32.0 ps early at FF); the pins, their order and shapes, the outline and the abstract; the worst setup
+       (+33.2 ps) and hold (+2.2 ps) slack, slews, the scan chains, the power and the static drop.
 
 A top that uses the 1.1 views can take the 1.2 views without other changes. Releases 1.0 and 1.1 stay buildable:
 ``make`` rebuilds 1.0, ``make eco-1.1`` applies the 1.1 ECO to it, and ``make eco-1.2`` applies the patches of
@@ -930,19 +935,21 @@ eco-1.1`` applies the ECO to it.
 What was checked
 ----------------
 
-The release 1.2 run signed off all three layouts. On the 1.2 layout the sign-off's frozen table held the placement,
-the clock tree, the ports, pins, pin order and outline, and the layers M4 to M9 and V3 to V9, against the release 1.1
-database, and found one cell added and none removed, resized or moved (fill cells are not counted). Its equivalence
-check proved the 1.2 netlist against the 1.2 RTL synthesized with the 1.0 script, and its bench and gate-level runs
-read 0x44504421 at ``ID``. The figures below are those of the 1.2 configuration. It passed every check of the
-sign-off that applies to the block, 30 in all, among them setup and hold in ``func`` and ``shift`` at SS, TT and FF on
+The mended-RTL release run and the mended 1.2 run signed off all three layouts, and ``make signoff`` then ran in one
+piece on their build. On the 1.2 layout the sign-off's frozen table held the placement, the clock tree, the ports,
+pins, pin order and outline, and the layers M5 to M9 and V4 to V9, against the release 1.1 database, and found one
+cell added and none removed, resized or moved (fill cells are not counted). Its equivalence check proved the 1.2
+netlist against the 1.2 RTL synthesized with the 1.0 script, and its bench and gate-level runs read 0x44504421 at
+``ID``. The figures below are those of the 1.2 configuration. It passed every check of the sign-off that applies to
+the block, 30 in all with ``--release``, among them setup and hold in ``func`` and ``shift`` at SS, TT and FF on
 extracted parasitics with 5% OCV, slew and capacitance, routing, DRC, LVS, the power grid, the static drop and power,
 and the release bars passed on the same build. The project's own checks passed in the same run: the scan shift
 through every chain, the four-state reset run (on the 1.2 RTL), the Vt mix, the free M7 tracks, the pins and outline,
 the clock-tree slew, the ``axi_clk`` insertion, the tolerance to skew between the clock pins (at least 15 ps each way
 at SS and FF), and the hand-off views, alone and as a top reads them. The table says where each check stops.
 
-.. list-table:: Reach of the checks (release 1.2 run, and four more DRC draws on the release 1.0 layout)
+.. list-table:: Reach of the checks (mended 1.2 run, and four more DRC draws on the release 1.0 layout of commit
+   198a3f1)
    :header-rows: 1
 
    * - Area
@@ -950,13 +957,12 @@ at SS and FF), and the hand-off views, alone and as a top reads them. The table 
      - Not checked
    * - DRC
      - The sign-off ran the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On the release 1.0
-       layout four more draws (``--seed`` 2 to 5) passed too, and the five draws covered about 112 distinct windows,
-       an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
-       found no marker. On the 1.2 layout one window of the draw (x 127.2 to 138.2 um, y 18.5 to 29.3 um) holds the
-       added gate and most of the rerouted wiring, and the 1.2 ECO stage reran the router's rule check around the
-       rerouted nets. Whether a window held the two nets rerouted in 1.1 was not established.
-     - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,930 in the
-       release run's draw) are not judged.
+       layout of commit 198a3f1 four more draws (``--seed`` 2 to 5) passed too, and the five draws covered about 112
+       distinct windows, an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
+       found no marker. The 1.2 ECO stage reran the router's rule check around the rerouted nets. Whether a window of
+       the draw held the 1.2 edit or the two nets rerouted in 1.1 was not established.
+     - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,925 in the
+       mended 1.2 run's draw) are not judged.
    * - antenna
      - ``check_antennas`` after detailed routing found nothing.
      - The kit has no antenna rules, so the sign-off's antenna check had nothing to judge, and the abstract carries no
@@ -974,8 +980,8 @@ at SS and FF), and the hand-off views, alone and as a top reads them. The table 
        and both models, a setup or clock-to-output arc on every pin that needs one, the insertion of both clocks, and
        every FF delay below its SS twin (104 arcs).
      - ``make check-views-top`` reads them as a top does, with the guard files applied, and compares each port's
-       slack with flat timing at SS and FF. In the release run no port was optimistic by more than 8 ps (worst
-       +7.3 ps, setup of ``s_axis_ref2_tvalid`` at SS).
+       slack with flat timing at SS and FF. On the 1.2 views of the mended 1.2 run no port was optimistic by more
+       than 8 ps (worst +4.3 ps, setup of ``scan_in[14]`` at SS).
    * - M7 over the block
      - No block shape lies on the top's tracks.
      - The block's parasitics were extracted without your wires on those tracks, so their coupling to the block's M7
@@ -984,5 +990,5 @@ at SS and FF), and the hand-off views, alone and as a top reads them. The table 
      - Shift through every chain of the routed netlist.
      - ATPG and capture.
 
-The views' Liberty models have scalar check arcs built with no slew at the data inputs, which accounts for most of the
-remaining difference from flat timing.
+The views' Liberty models have scalar check arcs, computed with the ``BUFx2_ASAP7_75t_L`` driver's slew at each
+input, so a top whose drivers give other slews moves them by a few picoseconds.

@@ -31,3 +31,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-26-mended-rtl-1.0,2026-12-26,9dbe75a,2,signoff,33.2,0.0,2.2,0,0,23724.6,54.2,71248,mended RTL (3179ed8) release 1.0 rebuilt in one build over 3179ed8 to 9dbe75a; SIGNOFF PASS 28 with --record and 29 with --release; own checks pass but check-views-top (s_axis_ref2_tvalid 8.1 ps against 8); tree-stage clock-slew step 5 SLVT drivers and 6 second drivers; ECO 4 axi_clk delay buffers to SLVT (hold -0.1 to +2.2 ps FF); core_clk skew 56.9 ps SS; route 43:55 24.5 GB; 1.1 ECO routed on M5 at most (3a5bd80) SIGNOFF PASS 29 with --record and 30 with --release, tolerance 15.7 and 32.0 ps at FF; 1.2 ECO stopped (no OA21/AND3 read gate for bit 5)
 2026-12-26-mended-rtl-2.0,2026-12-26,9dbe75a,2,signoff,2.3,0.0,6.6,0,0,23724.6,54.8,72834,mended RTL 1000 MHz grade from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO one XOR2x2 to SLVT for setup (-1.0 to +2.3 ps SS); tolerance 26.2 and 32.1 ps at FF; route 40:57 24.3 GB; make grade at 9dbe75a rebuilt byte-equal databases
 2026-12-26-mended-rtl-3.0,2026-12-26,9dbe75a,3,signoff,37.6,0.0,10.2,0,0,26268.2,53.8,80473,mended RTL three-lane derivative from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO swapped nothing; tolerance 38.7 and 31.6 ps at FF; core_clk skew 47.2 ps SS; route 53:29 26.4 GB; make lanes3 at 9dbe75a rebuilt byte-equal databases
+2026-12-26-release-1.2-mended,2026-12-26,9f8c4fd,2,signoff,33.2,0.0,2.2,0,0,23724.6,54.2,71249,release 1.2 on the mended 1.1 layout by the ECO of dce4571 (one AND2 chosen by function and proved; 4 nets on M1 to M4; M5 to M9 held); SIGNOFF PASS 29 with --record and 30 with --release; views rewritten with the port driver slew at every input (9f8c4fd); make signoff in one piece on the build: 1.0 29 / 1.1 30 / 1.2 30 / 2.0 30 / 3.0 30 with every own check passing; views-top worst +4.3 ps (was +8.1); 1 h 38 min 22 s; memory peak 26.1 GB

@@ -53,20 +53,20 @@ dpd-eco,wire_length_um,371969
 dpd-id,bench_gram_cycles,71709
 dpd-id,bench_gram_lanes,2
 dpd-id,bench_solve_cycles,31423
-dpd-id,cell_area_um2,9898.77
+dpd-id,cell_area_um2,9926.87
 dpd-id,core_area_um2,23724.6
 dpd-id,die_area_um2,24412.8
 dpd-id,excepted_endpoints,16
 dpd-id,exceptions,4
 dpd-id,gram_lane_cycles,143418
-dpd-id,hold_slack_ns,0.007527
+dpd-id,hold_slack_ns,0.002186
 dpd-id,max_delays_ns,1.176
 dpd-id,period_ns,1.176
-dpd-id,power_mw,79.7767
-dpd-id,setup_slack_ns,0.041541
-dpd-id,synth_cells,69265
-dpd-id,timed_endpoints,35744
-dpd-id,wire_length_um,374156
+dpd-id,power_mw,79.9211
+dpd-id,setup_slack_ns,0.033192
+dpd-id,synth_cells,69212
+dpd-id,timed_endpoints,35736
+dpd-id,wire_length_um,371970
 dpd-lanes3,bench_gram_cycles,48161
 dpd-lanes3,bench_gram_lanes,3
 dpd-lanes3,bench_solve_cycles,31423

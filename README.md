@@ -8,8 +8,9 @@ sends 32 complex coefficients out on a valid/ready port. It is one flat block, `
 SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is implemented again from synthesis in
 the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is the same block at
 `LANES` = 3 and 850 MHz in an outline of its own, with release 1.0's ports on the same edges in the same order
-(`make lanes3`). Every release but 1.2 is laid out from the RTL of commit 3179ed8, which mends three faults of the
-earlier layouts, and signed off in the release run of `runs/2026-12-26-mended-rtl.rst` (section Release).
+(`make lanes3`). Every release is laid out from the RTL of commit 3179ed8, which mends three faults of the earlier
+layouts: releases 1.0, 1.1, 2.0 and 3.0 in the release run of `runs/2026-12-26-mended-rtl.rst`, and release 1.2 as
+the 1.1 layout with its ECO in `runs/2026-12-26-release-1.2-mended.rst` (section Release).
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -19,9 +20,10 @@ The routed block without its supply grid (`make picture`).
 
 Figures are those of the two-lane layouts from the mended RTL, built in the release run of
 `runs/2026-12-26-mended-rtl.rst`: release 1.0 from synthesis and the 1.1 metal-only ECO on it, each signed off with
-`--record` and again with `--release` on the same build. Release 1.2's ECO could not be applied to the mended layout
-(section Release), so the 1.2 rows give the figures of the layout of commit 8ca5585, which carries the three RTL
-faults. The macro views are typical-only, so paths through the macros, power and IR drop are estimates.
+`--record` and again with `--release` on the same build, and release 1.2, the functional ECO on that 1.1 layout, in
+`runs/2026-12-26-release-1.2-mended.rst` on the same build. The views and their check are those of the second run,
+whose views give the data inputs the port driver's slew. The macro views are typical-only, so paths through the
+macros, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,13 +41,13 @@ faults. The macro views are typical-only, so paths through the macros, power and
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
 | Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | release run |
 | Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | frozen table and goals pass; the tap moves one buffer up the `axi_clk` delay chain | release run `frozen`, `goals` |
-| `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 on the 1.2 netlist of commit 8ca5585 | release 1.2 run |
-| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 cell added on the 1.1 layout of commit e330624; on the mended 1.1 layout the edit script finds no gate to extend and stops | release 1.2 run; this release run |
+| `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 by the bench on the patched RTL and on the 1.2 routed netlist | 1.2 run `bench`, `gatesim` |
+| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 AND2 added on three fillers' sites, none removed, resized or moved; 4 nets rerouted on M1 to M4, M5 to M9 unchanged; equivalent to the patched RTL's synthesis | 1.2 run `goals`, `frozen`, `equiv` |
 | Static IR drop | <= 2.5% per rail | 1.40% worst rail | release run |
 | Slew and capacitance | Liberty limits | no pin over its limit in either mode | release run |
 | Clock-tree slew | <= 80 ps at every tree pin (constraints) | 63.4 ps SS, 56.2 ps TT, 53.7 ps FF, both modes | check-clock-slew |
 | `core_clk` skew at the registers | aim under 50 ps at SS | 56.9 ps SS, 32.6 ps FF (extracted), over the aim | check-clock-insertion |
-| Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF; `s_axis_ref2_tvalid` optimistic by 8.1 ps at SS, so the check fails (pending) | check-views-top |
+| Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF; from -3.3 to +4.3 ps at SS and -2.9 to +3.2 ps at FF (1.0 and 1.1) | check-views-top |
 | Power | | 79.9 mW at TT on the workload, 7.3 mW of it in the clock (estimate) | release run |
 | Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | release run `coverage` |
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | release run `mutants` |
@@ -58,27 +60,27 @@ The grade's routed layout without its supply grid (`make grade-picture`).
 
 Figures of the grade's layout from the mended RTL, built from synthesis in the release run of
 `runs/2026-12-26-mended-rtl.rst`: its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
-column repeats the table above.
+column gives release 1.2's figures from the mended-RTL build, as the table above does.
 
 | Target | Specification | 1,000 MHz grade | 850 MHz (1.2) |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +2.3 ps worst over func and shift, SS, TT and FF, after one SLVT swap in the ECO stage | +41.5 ps |
-| Hold at SS and FF | >= 0 | +6.6 ps (FF); +15.2 ps at SS | +7.5 ps |
-| Synthesized area | within about 1% of the 850 MHz netlist's | 11,611.2 um2, 65,044 logic cells (-0.07%) | 11,599.1 um2, 64,985 |
+| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +2.3 ps worst over func and shift, SS, TT and FF, after one SLVT swap in the ECO stage | +33.2 ps |
+| Hold at SS and FF | >= 0 | +6.6 ps (FF); +15.2 ps at SS | +2.2 ps (FF) |
+| Synthesized area | within about 1% of the 850 MHz netlist's | 11,611.2 um2, 65,044 logic cells (-0.07%) | 11,619.1 um2, 65,216 |
 | Die and pins | release 1.0's | frozen table: ports, pins, pin order and outline equal to release 1.0 | release 1.0 |
-| Starting utilization | 52% | 51.8%; 54.8% after the tree and repair | 51.9%; 54.1% |
-| SLVT share | <= 35% | 0.97% | 0.00% |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.8 ps earlier at SS, 9.6 ps at FF (extracted) | 11.3 and 7.0 ps earlier |
-| `core_clk` skew at the registers | under 50 ps at SS | 46.0 ps SS, 31.7 ps FF | 43.7 ps, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 26.2 ps late and 32.1 ps early at FF, 60.8 and 77.6 ps at SS | 20.3 and 27.4 ps at FF |
-| Clock-tree slew | <= 80 ps | 69.3 ps SS, 65.1 ps TT, 64.7 ps FF, both modes | 70.8 ps |
+| Starting utilization | 52% | 51.8%; 54.8% after the tree and repair | 51.9%; 54.2% |
+| SLVT share | <= 35% | 0.97% | 0.03% |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.8 ps earlier at SS, 9.6 ps at FF (extracted) | 5.6 and 0.1 ps earlier |
+| `core_clk` skew at the registers | under 50 ps at SS | 46.0 ps SS, 31.7 ps FF | 56.9 ps, 32.6 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 26.2 ps late and 32.1 ps early at FF, 60.8 and 77.6 ps at SS | 15.7 and 32.0 ps at FF |
+| Clock-tree slew | <= 80 ps | 69.3 ps SS, 65.1 ps TT, 64.7 ps FF, both modes | 63.4 ps |
 | Every third M7 track free, pin edges | as at 850 MHz | 0 shapes on 1,024 owned tracks; 289 pins on their edges | the same |
 | Scan | 16 chains shifting through | 16 chains, every bit through every chain | the same |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc (52 windows) and lvs pass | the same |
 | `ID` | 0x44504402 | read on the grade's RTL and netlist; the same bench fails on the 1.2 netlist (`make test-id-1.2`) | 0x44504421 |
-| Static IR drop | <= 2.5% per rail | 1.55% worst rail | 1.35% |
-| Views read by a top | within 8 ps of flat timing | +6.4 ps worst (SS setup) | +7.3 ps |
-| Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.8 mW: 7.2, 9.6, 9.2, 53.7, 1.2 |
+| Static IR drop | <= 2.5% per rail | 1.55% worst rail | 1.40% |
+| Views read by a top | within 8 ps of flat timing | +3.2 ps worst (SS setup) | +4.3 ps (SS setup) |
+| Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.9 mW: 7.3, 9.7, 9.2, 53.7, 1.2 |
 
 ### Three-lane derivative
 
@@ -93,45 +95,47 @@ built from synthesis in the release run of `runs/2026-12-26-mended-rtl.rst`, wit
 | Target | Specification | Three-lane derivative | 850 MHz (1.2) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 passed with `--record`; `--release`: see Release | PASS |
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.6 ps worst over func and shift, SS, TT and FF | +41.5 ps |
-| Hold at SS and FF | >= 0 | +10.2 ps (FF), +16.9 ps (SS) | +7.5 ps |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.6 ps worst over func and shift, SS, TT and FF | +33.2 ps |
+| Hold at SS and FF | >= 0 | +10.2 ps (FF), +16.9 ps (SS) | +2.2 ps (FF) |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
-| Cells | ceiling 100,000 | 74,260 logic cells at synthesis (78,734 by the sign-off's count), 80,473 placed | 64,985, 70,980 |
+| Cells | ceiling 100,000 | 74,260 logic cells at synthesis (78,734 by the sign-off's count), 80,473 placed | 65,216, 71,249 |
 | Outline | die area <= 26,992 um2 (the limits' goal) | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.8% routed | 24,412.8 um2 |
 | Ports and pin order | release 1.0's, on the same edges in the same order | `frozen` ports and pin_order: 0 changes; each pin at its release 1.0 fraction of the edge | release 1.0 |
 | Tap register | compact beside the column selects, about 27 um | a fixed array of 27.86 x 28.08 um | 86.9 um wide |
-| SLVT share | <= 35% | 0.02% (11 clock buffers of the tree stage's slew step, 3 repair resizes) | 0.00% |
-| Clock-tree slew | <= 80 ps, met by the tree stage alone | 59.2 ps SS, 52.4 TT, 53.1 FF; the ECO stage swapped nothing | 70.8 ps |
-| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 47.2 ps SS, 37.0 ps FF | 43.7, 34.7 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 38.7 ps late and 31.6 ps early at FF, 84.8 and 83.1 ps at SS | 20.3 and 27.4 ps at FF |
+| SLVT share | <= 35% | 0.02% (11 clock buffers of the tree stage's slew step, 3 repair resizes) | 0.03% |
+| Clock-tree slew | <= 80 ps, met by the tree stage alone | 59.2 ps SS, 52.4 TT, 53.1 FF; the ECO stage swapped nothing | 63.4 ps |
+| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 47.2 ps SS, 37.0 ps FF | 56.9, 32.6 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 38.7 ps late and 31.6 ps early at FF, 84.8 and 83.1 ps at SS | 15.7 and 32.0 ps at FF |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | the same |
-| Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.35% |
-| Views read by a top | within 8 ps of flat timing | +7.2 ps worst (SS setup) | +7.3 ps |
-| Power at TT, workload | | 81.8 mW: clock 7.6, sequential 10.5, combinational 9.9, macros 53.7 | 79.8 mW |
-| Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 25.2 GB |
+| Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.40% |
+| Views read by a top | within 8 ps of flat timing | +4.0 ps worst (SS setup) | +4.3 ps (SS setup) |
+| Power at TT, workload | | 81.8 mW: clock 7.6, sequential 10.5, combinational 9.9, macros 53.7 | 79.9 mW |
+| Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 24.5 GB (1.0) |
 
 ## Release
 
-The layouts of the mended RTL (commit 3179ed8) were built in one clean-checkout build, recorded in
-`runs/2026-12-26-mended-rtl.rst`, whose flow is that of commit 9dbe75a, and of 3a5bd80 for the 1.1 ECO. The run
-found five faults of the flow with the new netlists, each fixed while it went on (the record gives them).
-Sign-off on that build:
+Every configuration is laid out from the mended RTL (commit 3179ed8) in one clean-checkout build. Releases 1.0, 1.1,
+2.0 and 3.0 were built in the run recorded in `runs/2026-12-26-mended-rtl.rst`, whose flow is that of commit 9dbe75a,
+and of 3a5bd80 for the 1.1 ECO; that run found five faults of the flow with the new netlists, each fixed while it went
+on. Release 1.2 was made on the same build in the run recorded in `runs/2026-12-26-release-1.2-mended.rst`, by the
+ECO script of commit dce4571, which chooses its edit by function and proves it. That run also wrote every
+configuration's views again at commit 9f8c4fd, whose timing models hold the port driver's slew at every input, and
+then ran `make signoff` in one piece on the build. Sign-off on that build:
 
-| Release | Configuration | `--record` | `--release` | Own checks |
-|---|---|---|---|---|
-| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | all but `check-views-top` (8.1 ps against 8) |
-| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | SIGNOFF PASS, 30 passed | all but `check-views-top` (8.1 ps against 8); tolerance 15.7 and 32.0 ps at FF |
-| 1.2 | `signoff/dpd_id.toml` | not run: the 1.2 ECO stops on the mended 1.1 layout | not run | not run |
-| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
-| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed |
+| Release | Configuration | `--record` | `--release` | `make signoff` at 9f8c4fd | Own checks |
+|---|---|---|---|---|---|
+| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | all passed |
+| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 15.7 and 32.0 ps at FF |
+| 1.2 | `signoff/dpd_id.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 15.7 and 32.0 ps at FF |
+| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 26.2 and 32.1 ps at FF |
+| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 38.7 and 31.6 ps at FF |
 
-Releases 2.0 and 3.0 are therefore signed off on the mended RTL. Releases 1.0 and 1.1 pass the sign-off but not
-`check-views-top`, which stands in `signoff/pending`. Release 1.2 is not laid out again: `flow/eco_id.py` looks for
-the read-data gate form of the earlier synthesis (an OA21 whose first term is an AND3 taking the bit's register
-value), which the mended RTL's synthesis does not give for bit 5, and it stops there. Its layout of commit 8ca5585
-carries the three faults, and so does every layout of the release commits below. `make signoff` therefore stops at
-the 1.2 ECO until that script, or a 1.2 built from synthesis, serves the mended netlist. The ECO scripts of 1.1 and
-1.2 stay part of the build: the mended 1.1 layout is made by the 1.1 edit, and 1.2's script is the one to mend.
+Every release is therefore signed off on the mended RTL with every own check passing. The 1.2 ECO adds one
+`AND2x2_ASAP7_75t_L` on three filler sites, which ANDs bit 5's register-value term with the decode of register number
+0 (low at register 0), and reroutes four nets on M1 to M4; `[frozen]` holds M5 to M9 and V4 to V9 to the 1.1
+database. The earlier 1.2 script, which looked for an AND3 read gate, stays in the tree as
+`eco/superseded/eco_id_and3.py`, outside the build and CI; it runs at commit 8ca5585. The layouts of the release
+commits below were built from the RTL before the mend and carry its three faults.
 
 Release 3.0, the three-lane derivative, is commit 5db5b2b, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
 checkout with `build/` linked to an empty folder, `make signoff` rebuilt every release. Release 1.0's final DEF is
@@ -222,7 +226,11 @@ Open at 1.2, each written down in the run records:
   one neighbour was rerouted so (release 1.2 record).
 - An added cell takes its pin access from a placed cell of the same master, orientation and M1 track offset, because
   `pin_access` on the whole routed block left untouched pins without access points (DRT-1231).
-- `flow/eco_id.py` handles version bits that turn on only; a bit that turns off would need another edit. The unit
+- `flow/eco_id.py` handles version bits that turn on only, and edits of one gate on one input pin of a bit's cone
+  (an OR2 or AND2 with a net of the cones of the `ID` bits); a bit that turns off, or a function that needs two new
+  gates, would need another edit. It sorts candidate edits by random vectors and proves the one it takes, so a
+  correct edit that the vectors reject would be missed, and the proof is over the read-data inputs only (the
+  sign-off's `equiv` covers the whole netlist). The unit
   bench of the control unit still expects 0x44504401, because it tests the frozen 1.0 RTL; the 1.2 RTL is run by the
   sign-off's bench, gate-level runs and mutants, and by the X-propagation check.
 - `drc` runs the kit's deck on 52 of the die's 260 windows of 10 um, drawn at random. On 1.0, four more draws on the
@@ -231,11 +239,11 @@ Open at 1.2, each written down in the run records:
   the router's own rule check in `routing` and in the ECO stage, which pass.
 - The macros have typical views only, so their timing, power and IR drop are estimates, and their clock pins have no
   transition limit of their own: the project's slew check holds them to the constraints' 80 ps.
-- The hand-off Liberty views carry no OCV derates and only max clock-to-output arcs (a limit of OpenSTA's
-  `write_timing_model`). `make views` therefore writes a guard file per corner (`dpd_ss_ocv.txt`, `dpd_ff_ocv.txt`)
-  with each port's setup and hold guard, which a top applies to its port budgets, and `check-views-top` compares such a
-  top with flat timing. Its worst setup difference at SS is +7.3 ps against the 8 ps tolerance, most of it from the
-  models' scalar check arcs, built with no slew at the data inputs.
+- The hand-off Liberty views carry no OCV derates, only max clock-to-output arcs and scalar check arcs (limits of
+  OpenSTA's `write_timing_model`). `make views` therefore writes a guard file per corner (`dpd_ss_ocv.txt`,
+  `dpd_ff_ocv.txt`) with each port's setup and hold guard, which a top applies to its port budgets, and computes the
+  check arcs with the `BUFx2_ASAP7_75t_L` port driver's slew at every input. `check-views-top` compares such a top
+  with flat timing; a top whose drivers give other slews moves the check arcs by a few picoseconds.
 - The 1.0 flow's own ECO stage (`flow/eco.tcl`) still mends only a slew miss whose driver has an SLVT twin. The
   routing of changed nets alone (`flow/eco_route_nets.py`) serves the two ECOs; no post-route repair uses it yet.
 - No ATPG was run: the scan shift is checked through every chain, capture and fault coverage are not.
@@ -276,10 +284,11 @@ with `--release` too.
 
 Open at 3.0:
 
-- `make signoff` has not run from an empty build in one piece at the present commit, and it stops at the 1.2 ECO. The
-  mended-RTL run was one build over the commits that fixed the flow, with one detailed route and at most two sign-off
-  runs at a time, and the machine's memory in use peaked at 31.4 GiB (`runs/2026-12-26-mended-rtl.rst`). Start it
-  early in a session, as `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by
+- `make signoff` ran in one piece at commit 9f8c4fd on the mended-RTL build, whose databases it kept because their
+  inputs had not changed; it has not run from an empty build in one piece at that commit. The mended-RTL run was one
+  build over the commits that fixed the flow, with one detailed route and at most two sign-off runs at a time, and the
+  machine's memory in use peaked at 31.4 GiB (`runs/2026-12-26-mended-rtl.rst`). Start it early in a session, as
+  `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by
   side, run the chains in this order, each to its end: 1.0 with 1.1 and 1.2 on it (`make signoff-1.0`), then 3.0
   (`make signoff-3.0`), then 2.0 (`make signoff-2.0`); the last two need release 1.0's final database.
 - The trim balances branch means on the global-route estimate, which reads branches 29 to 43 ps late against
@@ -302,19 +311,20 @@ solver bench's range cases, `make -C tests/unit/solver range`). `DONE`, `PIVOT_E
 faults of the flow that the new layouts showed are fixed too: each lane count keeps its released core outline, the
 scan restitch finds an output port behind any buffers, the ECO stage swaps cells for SLVT twins on setup misses and
 buffers of the `axi_clk` delay chain on a `core_clk` to `axi_clk` hold miss, and the two-lane tree stage holds its
-clock nets under 74 ps on a global route as the derivative's does (`runs/2026-12-26-mended-rtl.rst`).
+clock nets under 74 ps on a global route as the derivative's does (`runs/2026-12-26-mended-rtl.rst`). Release 1.2 is
+laid out on the mended 1.1 layout by an ECO script that chooses its one-gate edit by function against the synthesis
+of the patched RTL and proves it with Yosys's SAT solver (`make test-eco-cone` shows the prover rejecting wrong
+edits), and the views compute their check arcs with the port driver's slew, which brought the worst port difference
+from flat timing from +8.1 to +4.3 ps on release 1.0 (`runs/2026-12-26-release-1.2-mended.rst`).
 
 Open with the mended RTL:
 
 - The layouts built before commit 3179ed8 carry the three faults: those of the release commits 198a3f1 (1.0), e330624
   (1.1), 8ca5585 (1.2), 52959e0 (2.0) and 5db5b2b (3.0) and of every run recorded before
   `runs/2026-12-26-mended-rtl.rst`. The `ID` register reads the same on them as on the mended layouts.
-- Release 1.2 is not laid out from the mended RTL. `flow/eco_id.py` needs bit 5's read value to come from an AND3
-  gate under an OA21, as the earlier synthesis built it, and the mended netlist has no such gate, so the ECO stops and
-  `make signoff` with it. The script must find the read value by function, or 1.2 must be built from synthesis under a
-  sign-off configuration of its own.
-- `check-views-top` fails on the mended 1.0 and 1.1 layouts by 0.1 ps: `s_axis_ref2_tvalid` is optimistic by 8.1 ps
-  at SS against 8 ps (`signoff/pending`).
+- The 1.2 edit takes the decode of register number 0, the only net of the layout with that function, which the 1.1
+  layout routes on M4, so the 1.2 layout changes M1 to M4 and the vias V1 to V3 where the earlier 1.2 layout changed
+  M1 to M3 and V1 and V2.
 - The two-lane `core_clk` skew at the registers is 56.9 ps at SS against the aim of 50 ps: the tree stage's
   clock-slew drivers were not balanced again after the swaps and second drivers.
 - The grade's setup margin is +2.3 ps at SS, after one SLVT swap in the ECO stage.
@@ -366,6 +376,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make cts grt route eco final gds views` | the back-end stages and the hand-off views in `build/dpd/views` |
 | `make picture` | the picture of the routed block, `runs/layout_routed.png` |
 | `make checks` / `make test-checks` | the project's own checks, and each of them failing on a broken input |
+| `make test-eco-cone` | the cone prover of `flow/eco_cone.py` on cones of the kit's cells: three equal pairs must be proved equal and two unequal ones must give a counterexample (in CI) |
 | `make check-reset-fanout` / `make test-check-reset-fanout` | every register whose input follows a reset synchronizer's asynchronous output, on the RTL (`FANOUT_RTL` replaces files) and on `FANOUT_NETLIST` where one is named, failing on any but the one-bit port-closing registers; and the check run on five bad designs, each of which must fail |
 | `make layout-figures` | a report of the slack between the clocks, the clock trees and the hold buffers of the final database, for the integration notes (`FINAL_ODB=build/dpd_eco/6_final.odb VIEWS_DIR=build/dpd_eco/views` for 1.1) |
 | `make eco-1.1` | release 1.1: measures the `axi_clk` delay chain on the 1.0 layout, chooses the tap, routes the edit and writes the ECO database, GDS and views in `build/dpd_eco/` |
@@ -396,7 +407,7 @@ The ECO stages run these scripts, which can also be called alone:
 | `flow/eco_clock_measure.tcl` | `ECO_CORNER=SS ECO_START=ODB ECO_SPEF=SPEF BUILD_DIR=DIR openroad flow/eco_clock_measure.tcl`: the `axi_clk` delay chain's arrivals, the hold slack between the clocks and the mean insertions, into `DIR/chain_SS.txt` |
 | `flow/eco_clock_tap.py` | `eco_clock_tap.py CHAIN_SS CHAIN_FF OUT [MIN_PS MATCH_PS]`: every tap of the chain with its predicted tolerances and insertion difference, and the chosen one (defaults 15 and 30 ps) |
 | `flow/eco_clock_route.py` | `ECO_START=ODB ECO_TAP=TAP BUILD_DIR=DIR openroad -python flow/eco_clock_route.py`: the 1.1 edit, routed by `flow/eco_route_nets.py` |
-| `flow/eco_id.py` | `ECO_START=ODB ID_OLD=HEX ID_NEW=HEX BUILD_DIR=DIR openroad -python flow/eco_id.py`: the 1.2 edit, one gate for each version bit that turns on, routed by `flow/eco_route_nets.py` |
+| `flow/eco_id.py` | `ECO_START=ODB ID_OLD=HEX ID_NEW=HEX ID_REFERENCE=NETLIST ECO_ROUTE_TOP=LAYER BUILD_DIR=DIR openroad -python flow/eco_id.py`: the 1.2 edit, one gate for each version bit that turns on, chosen by function against the synthesis of the patched RTL (`flow/eco_cone.py`) and proved with Yosys's SAT solver, routed by `flow/eco_route_nets.py` |
 | `flow/eco_route_nets.py` | `ECO_INPUT=ODB ECO_NETS=LIST ECO_OUTPUT=ODB openroad -python flow/eco_route_nets.py`: routes the nets named in LIST (one a line) with every other net held as fixed metal, and fails if any other wire, cell or supply shape changed; the ECO scripts call its `route_nets` with their nets and added cells |
 | `flow/eco_net_diff.py` | `eco_net_diff.py BEFORE.def AFTER.def REPORT`: the nets and components whose connections or wiring differ, with the layers they use |
 | `scripts/checks/check_clock_tolerance.sh` | `check_clock_tolerance.sh FINAL_ODB VIEWS_DIR WORK [MIN_PS]`: the four skew tolerances between the clock pins at SS and FF, each at least MIN_PS (15), through `scripts/checks/clock_tolerance.py` |
