@@ -361,7 +361,8 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and is never
 committed.
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. On a fresh clone at commit
+5c1f5d1 with an empty home folder, `.ci/run` passed in 13 min 3 s on this machine.
 
 | Command | What it does |
 |---|---|
