@@ -115,7 +115,7 @@ $(eval $(call inputs,4_3_place,$(B)/4_2_scan.odb flow/place.tcl $(OPENROAD_COMMO
 $(B)/4_3_place.odb: $(B)/sums/4_3_place
 	$(call openroad_stage,flow/place.tcl,4_3_place)
 
-$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts_clock_slew.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,cts_)))
+$(eval $(call inputs,5_1_cts,$(B)/4_3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts_clock_slew.tcl flow/cts_branch_trim.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,cts_)))
 $(B)/5_1_cts.odb: $(B)/sums/5_1_cts
 	$(call openroad_stage,flow/cts.tcl,5_1_cts)
 

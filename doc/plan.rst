@@ -493,6 +493,16 @@ against the register tree with delay buffers. That balance is coarse: the gated 
 5 ps after the register-weighted median is moved ahead of the builder's delay buffers. Then every branch, the register
 tree included, is delayed up to the latest one with ``BUFx4`` delay buffers at its input.
 
+After the balance, two steps run on a global route of the stage's own placement. The first holds every clock net
+under 74 ps: a net over that gets its driver's SLVT twin, and a net still over gets a second driver of the same cell
+beside the first, with half of the loads (the three-lane derivative's step, whose section gives the figures). Those
+drivers move their branches, and the builder's register tree reaches its subtrees tens of picoseconds apart, so the
+second step trims the balance. Every branch of more than 256 registers, the register tree among them, is split into
+the subtrees below its first forks, and each branch then takes the one change that brings its mean arrival nearest
+the register-weighted median: a delay buffer added ahead of it, or its last delay buffer resized or removed.
+``axi_clk`` is matched to the ``core_clk`` tree after both steps. ``core_clk`` skew at the registers should stay
+under 50 ps at SS and FF.
+
 The macros are taken off the tree before the builder runs, because it would give them a shallow tree of their own
 that arrives well before the registers. Their clock pins sit at the top of their pin channels, up to 75 um from any
 leaf of the register tree. Each channel gets a ``BUFx12`` at its mouth, fed from the register tree, and each macro a

@@ -30,6 +30,18 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
 
+# Clock-path slew and branch trim of the two-lane block
+# Both run ahead of the axi_clk match below, so that it sees the finished core_clk tree. The SLVT
+# drivers and second drivers of the slew step move their branches, and the builder's register tree
+# reaches its subtrees tens of picoseconds apart, so the trim splits every branch of more than 256
+# registers into its subtrees (89 branches in all) before it trims them. The derivative runs both
+# steps in its own hook, and the grade holds its clock nets in its ECO stage.
+if {$grade_dir eq ""} {
+  source flow/cts_clock_slew.tcl
+  set trim_split_sinks 256
+  source flow/cts_branch_trim.tcl
+}
+
 # Order the scan chains by clock leaf
 source flow/scan_order.tcl
 
@@ -114,11 +126,6 @@ read_sdc $sdc_dir/func.sdc
 # Repair setup and hold at both corners
 # The scan enable is left free here, so that the shift paths into SI get their hold repair too.
 unset_case_analysis [get_ports scan_en]
-# The derivative runs the clock-slew step in its own hook, among its other tree steps, and the grade
-# holds its clock nets in its ECO stage.
-if {$grade_dir eq ""} {
-  source flow/cts_clock_slew.tcl
-}
 grade_hook cts_before_repair
 estimate_parasitics -placement
 repair_design
