@@ -132,10 +132,12 @@ $(B)/5_3_route.odb: $(B)/sums/5_3_route
 	$(call openroad_stage,flow/route.tcl,5_3_route,flock $(ROUTE_LOCK))
 
 # ECO on the routed block: what extraction shows over the slew, capacitance or hold limits
-$(eval $(call inputs,5_4_eco,$(B)/5_3_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,eco_)))
+$(eval $(call inputs,5_4_eco,$(B)/5_3_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_judge.tcl $(OPENROAD_COMMON) $(SDC_FILES) $(call grade_hooks,eco_)))
 $(B)/5_4_eco.odb: $(B)/sums/5_4_eco
 	$(call openroad_stage,flow/eco.tcl,5_4_eco)
 	$(call openroad_stage,flow/eco_apply.tcl,5_4_eco_apply)
+	$(call openroad_stage,flow/eco_judge.tcl,5_4_eco_judge_SS,ECO_CORNER=SS)
+	$(call openroad_stage,flow/eco_judge.tcl,5_4_eco_judge_FF,ECO_CORNER=FF)
 
 $(eval $(call inputs,6_final,$(B)/5_4_eco.odb flow/final.tcl $(OPENROAD_COMMON) $(SDC_FILES)))
 $(B)/6_final.odb: $(B)/sums/6_final

@@ -3,9 +3,9 @@
 # The global-route estimate reads some slews lower than extraction does, so the last misses
 # show only on the routed block. This stage extracts it and swaps the driver of each net with
 # a pin over its slew limit for its SLVT twin, and then the slowest cells of any path short of
-# setup slack. The twins share footprint and pin shapes, so no wire moves. It then times both
-# corners on the same parasitics and fails if a slew, setup or hold miss is left. With nothing
-# over a limit, the database passes through unchanged.
+# setup slack. The twins share footprint and pin shapes, so no wire moves. It fails if a slew miss
+# is left, and flow/eco_judge.tcl then times each corner in a session of its own and fails on any
+# setup, hold or slew miss. With nothing over a limit, the database passes through unchanged.
 #
 # This session only decides: extract_parasitics drops the router's patches from the database
 # in memory, so flow/eco_apply.tcl applies the swaps in $build_dir/5_4_eco.swaps to a fresh
@@ -210,8 +210,8 @@ set_case_analysis 0 [get_ports scan_en]
 if {[llength $left]} {
   error "eco: [llength $left] pins are still over their slew limit, the first [lindex $left 0]"
 }
-if {$worst < 0} {
-  error [format "eco: the swaps leave %.1f ps of slack" $worst]
-}
+# The slack above is read with both corners loaded, where the port budgets count from other
+# registers than at sign-off, so flow/eco_judge.tcl judges it one corner a session.
+puts [format "eco: worst slack %.1f ps with both corners loaded" $worst]
 file rename -force $build_dir/5_4_eco.swaps.new $build_dir/5_4_eco.swaps
 puts "eco: wrote [dict size $swapped] swaps to $build_dir/5_4_eco.swaps"
