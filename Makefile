@@ -302,14 +302,15 @@ $(I)/1_synth.v: $(I)/sums/1_synth
 	  sed -un '/^synth: /p'
 
 # The ECO on the 1.1 layout: each new version bit takes one gate, chosen by function against the
-# synthesis of the patched RTL and proved equal to it, and its nets route on M4 at most
+# synthesis of the patched RTL and proved equal to it, and its nets route on M5 at most, as the 1.1
+# ECO's do: the only net that decodes register number 0 has a wire on M5 in the 1.1 layout
 id_value = $$(sed -n "s/.*BLOCK_ID = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1) | tr -d _)
 $(eval $(call id_inputs,6_final,$(E)/6_final.odb $(E)/6_final.def $(I)/1_synth.v rtl/dpd_regs.sv $(I)/src/rtl/dpd_regs.sv \
   flow/eco_id.py flow/eco_cone.py flow/eco_route_nets.py flow/eco_net_diff.py flow/platform.tcl flow/settings.tcl))
 $(I)/6_final.odb: $(I)/sums/6_final
 	@echo "flow: id_eco"
 	@ID_OLD=$(call id_value,rtl/dpd_regs.sv) ID_NEW=$(call id_value,$(I)/src/rtl/dpd_regs.sv) \
-	  ID_REFERENCE=$(I)/1_synth.v ECO_ROUTE_TOP=M4 \
+	  ID_REFERENCE=$(I)/1_synth.v ECO_ROUTE_TOP=M5 \
 	  BUILD_DIR=$(I) ECO_START=$(E)/6_final.odb openroad -python -no_init -exit flow/eco_id.py 2>&1 | \
 	  tee $(I)/eco_route.log | sed -un '/^\(eco\|stage\): /p'
 	@python3 flow/eco_net_diff.py $(E)/6_final.def $(I)/6_final.def $(I)/nets_changed.txt

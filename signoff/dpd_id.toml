@@ -28,19 +28,19 @@ gds = "$id/6_final.gds"
 # chooses the edit by function: one AND2 gate (eco_id_and_5) on the register-value input of
 # resp_rdata[5]'s read gate, with the decode of register number 0 (low at register 0), proved equal
 # to the synthesis of the patched RTL for all 32 read-data bits. It stands on three filler cells
-# next to the gate that it feeds, whose six sites it fills exactly. Four nets are routed again on M1
-# to M4 and the vias V1 to V3 (flow/eco_net_diff.py lists them): the new gate's output, its two
-# inputs, and a neighbour that the first route came too close to. The decode net is the only net of
-# the layout with that function, and the 1.1 layout routes it on M4, so M4 and V3 are not held.
-# `layers` names the layers held unchanged: M5 to M9 and the vias V4 to V9.
+# next to the gate that it feeds, whose six sites it fills exactly. Three nets are routed again on
+# M1 to M5 and the vias V1 to V4 (flow/eco_net_diff.py lists them): the new gate's output and its
+# two inputs. The decode net is the only net of the layout with that function, and the 1.1 layout
+# routes it up to M5, so M5 and V4 are not held, as the 1.1 ECO does not hold them either.
+# `layers` names the layers held unchanged: M6 to M9 and the vias V5 to V9.
 # base_layers and logic are not kept, since a cell is added to the read logic, and netlist is not
 # kept, since the gate adds a net and moves a pin. The three displaced fillers need no exception: placement and the
 # cell figures leave fill cells out.
 [frozen]
 start = "build/dpd_eco/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.2 is a functional ECO on the 1.1 layout that adds one AND2 gate (eco_id_and_5) to the read logic of ID bit 5, on the sites of three removed filler cells, and routes four nets again on M1 to M4, among them the decode of register number 0, which the 1.1 layout routes on M4"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.2 is a functional ECO on the 1.1 layout that adds one AND2 gate (eco_id_and_5) to the read logic of ID bit 5, on the sites of three removed filler cells, and routes three nets again on M1 to M5, among them the decode of register number 0, which the 1.1 layout routes up to M5; M6 to M9 stay as the 1.1 ECO leaves them"
 
 # One gate for the one version bit turned on, on the three fillers whose sites it takes exactly, so
 # no filler is added; the removed fillers are not counted
