@@ -6,15 +6,14 @@ identical instances, one for each path, from one set of hand-off views. The port
 specified in the interface specification, and the design itself in the design plan.
 
 These notes describe the two-lane block at 850 MHz. Its layouts from the RTL of commit 3179ed8, which mends three
-faults of the earlier layouts (README, section Release), are those of releases 1.0 and 1.1, built in the mended-RTL
-release run, the run ``2026-12-26-mended-rtl`` in the table of runs: release 1.0 from synthesis on a clean checkout,
-and release 1.1 as its layout with a metal-only ECO that centres the block's tolerance to skew between its two clock
-pins (section Release 1.1). The figures of releases 1.0 and 1.1 in these notes come from that run. Release 1.2 is the
-mended 1.1 layout with a functional ECO that sets the version field of the ``ID`` register (section Release 1.2),
-made and signed off on the same build in the run ``2026-12-26-release-1.2-mended`` (the mended 1.2 record), which
-also wrote every configuration's views again. The figures of release 1.2 and of the views in these notes come from
-that run. Figures that follow from the layout are kept in the tables of the section Layout figures, and each table
-names its run.
+faults of the earlier layouts (README, section Release), are those of the two-lane skew run, the run
+``2026-12-26-two-lane-skew`` in the table of runs: release 1.0 laid out from its clock tree stage on, on the build of
+the mended-RTL release run (``2026-12-26-mended-rtl``), whose synthesis and placement it keeps; release 1.1 as its
+layout with a metal-only ECO that centres the block's tolerance to skew between its two clock pins (section Release
+1.1); and release 1.2 as the 1.1 layout with a functional ECO that sets the version field of the ``ID`` register
+(section Release 1.2). The figures of releases 1.0, 1.1 and 1.2 and of their views in these notes come from that run.
+Figures that follow from the layout are kept in the tables of the section Layout figures, and each table names its
+run.
 
 Release 2.0 is the 1,000 MHz grade of the block, with the same die, pins and function. The section 1,000 MHz grade
 gives what differs and its own figures. Release 3.0 is the block with three Gram lanes at 850 MHz, in a larger outline
@@ -283,8 +282,8 @@ the layout leaves on those paths, and so how much misalignment the block can abs
 
 Inside the block, delay buffers at the ``axi_clk`` pin bring its mean insertion at the registers within 30 ps of the
 mean ``core_clk`` insertion at SS and FF (``clock_match_ps`` in the flow settings, ``make check-clock-insertion``). In
-release 1.1 ten of the eleven buffers are in the path, which places ``axi_clk`` slightly ahead of ``core_clk`` and
-gives the block at least 15 ps of tolerance to skew between the pins each way at FF (section Release 1.1).
+release 1.1 ten of the eleven buffers are in the path, which places ``axi_clk`` a few picoseconds behind ``core_clk``
+and gives the block at least 15 ps of tolerance to skew between the pins each way at FF (section Release 1.1).
 Balance your trees to the mean insertion of each clock at the block's registers, which the clock insertion table gives
 for each corner, because the port budgets count from that mean. The timing models carry the minimum and maximum clock
 tree path of each clock pin. Their range can be wider than the registers', because it also covers the macros' clock
@@ -344,8 +343,7 @@ To shift, hold ``scan_en`` at 1 and drive both clock pins with the same 200 MHz 
 opens every clock gate through its test enable. Keep ``scan_en`` at 0 in functional mode. The port budgets table gives
 the scan ports' budgets in both modes. The budgets in ``func`` keep the first and last flip-flop of each chain timed.
 
-.. list-table:: Scan chains (``make check-scan`` on release 1.0 in the mended-RTL release run, the same in
-   release 1.1)
+.. list-table:: Scan chains (``make check-scan`` on releases 1.0, 1.1 and 1.2 in the two-lane skew run)
    :header-rows: 1
 
    * - Chains
@@ -373,16 +371,16 @@ every chain. No ATPG was run, so the pattern count and the fault coverage are no
 Layout figures
 --------------
 
-The tables below hold the figures that change with the layout. Every one comes from the mended 1.2 run, either
+The tables below hold the figures that change with the layout. Every one comes from the two-lane skew run, either
 from the sign-off of the 1.2 configuration and the project's checks on the 1.2 layout in that run, or from ``make
 layout-figures FINAL_ODB=build/dpd_id/6_final.odb VIEWS_DIR=build/dpd_id/views`` on that run's build, which reads the
 1.2 database with its views' SPEF and the ``func`` constraints, one corner a session. Release 1.2 left every figure of
-the mended release 1.1 in these tables unchanged unless a table says otherwise. Where a table gives a figure of
-release 1.0 beside, that figure comes from the mended-RTL release run.
+release 1.1 in these tables unchanged unless a table says otherwise. Where a table gives a figure of release 1.0
+beside, that figure comes from the same run.
 
-.. list-table:: Clock insertion in ps (mended 1.2 run: sign-off check ``clocks``, ``make check-clock-insertion`` on
-   extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column from the
-   mended-RTL release run)
+.. list-table:: Clock insertion in ps (two-lane skew run: sign-off check ``clocks``, ``make check-clock-insertion``
+   on extracted parasitics, and the clock tree paths of its timing models, rising edge; the last column is release
+   1.0 in the same run)
    :header-rows: 1
 
    * - Clock
@@ -394,56 +392,56 @@ release 1.0 beside, that figure comes from the mended-RTL release run.
      - Mean at the registers, 1.0
    * - ``core_clk``
      - SS
-     - 310.7
-     - 275.9 to 332.8
-     - 31.8
-     - 242.6 to 319.4
-     - 310.7
+     - 311.5
+     - 286.3 to 331.0
+     - 15.8
+     - 242.5 to 318.3
+     - 311.6
    * - ``core_clk``
      - TT
-     - 229.8
+     - 230.4
      -
-     - 22.9
+     - 11.8
      -
-     - 229.8
+     - 230.4
    * - ``core_clk``
      - FF
-     - 183.3
-     - 163.9 to 196.5
-     - 17.4
-     - 147.8 to 191.9
-     - 183.3
+     - 183.8
+     - 167.4 to 200.3
+     - 9.6
+     - 147.8 to 195.9
+     - 183.8
    * - ``axi_clk``
      - SS
-     - 305.1
-     - 301.7 to 307.0
+     - 320.1
+     - 316.7 to 321.7
      - 3.4
-     - 296.2 to 308.9
-     - 324.9
+     - 311.0 to 323.9
+     - 338.7
    * - ``axi_clk``
      - TT
-     - 228.2
+     - 236.8
      -
-     - 2.7
+     - 2.8
      -
-     - 243.0
+     - 250.6
    * - ``axi_clk``
      - FF
-     - 183.2
-     - 180.8 to 185.0
-     - 2.4
-     - 178.0 to 185.9
-     - 194.9
+     - 187.2
+     - 184.7 to 188.8
+     - 2.5
+     - 181.9 to 189.8
+     - 198.0
 
-The mean ``axi_clk`` insertion is 5.6 ps below the ``core_clk`` one at SS and 0.1 ps below it at FF; in release 1.0
-it was 14.1 ps and 11.7 ps above. The register figures are the means of the early and late arrivals with the
+The mean ``axi_clk`` insertion is 8.5 ps above the ``core_clk`` one at SS and 3.4 ps above it at FF; in release 1.0
+it is 27.1 ps and 14.2 ps above. The ``core_clk`` registers lie within 44.7 ps of each other at SS and 32.9 ps at FF. The register figures are the means of the early and late arrivals with the
 ``BUFx2_ASAP7_75t_L`` that the constraints put at each clock port, while the timing models leave that driver's delay
 out (section Hand-off views), so the two ranges differ by some picoseconds. The models' ``core_clk`` range also covers
 the macros' clock pins, which the tree clocks about 30 ps ahead of the registers for the macros' input hold. Balance
 to the register means.
 
-.. list-table:: Slack between the clocks in ps (mended 1.2 run: ``make layout-figures`` on the 1.2 layout;
-   mended-RTL release run for the 1.0 columns)
+.. list-table:: Slack between the clocks in ps (two-lane skew run: ``make layout-figures`` on the 1.2 layout and,
+   for the 1.0 columns, on the 1.0 layout)
    :header-rows: 1
 
    * - Paths
@@ -454,27 +452,27 @@ to the register means.
      - SS hold, 1.0
      - FF hold, 1.0
    * - ``core_clk`` to ``axi_clk``
-     - +629.5
-     - +49.9
-     - +864.7
-     - +15.7
-     - +29.2
-     - +3.4
+     - +630.6
+     - +42.5
+     - +861.8
+     - +16.0
+     - +23.0
+     - +4.7
    * - ``axi_clk`` to ``core_clk``
-     - +322.7
-     - +72.2
-     - +700.6
-     - +32.0
-     - +90.9
-     - +43.1
+     - +340.2
+     - +65.0
+     - +716.0
+     - +23.6
+     - +82.6
+     - +33.8
 
 When ``axi_clk`` reaches its pin later than ``core_clk``, the hold checks from ``core_clk`` to ``axi_clk`` lose the
 difference; when it arrives earlier, the hold checks from ``axi_clk`` to ``core_clk`` lose it. Both figures already
 allow for the 8 ps hold uncertainty. So release 1.2 tolerates this skew between the pins:
 
-.. list-table:: Tolerance to skew between the clock pins in ps (mended 1.2 run,
+.. list-table:: Tolerance to skew between the clock pins in ps (two-lane skew run,
    ``scripts/checks/check_clock_tolerance.sh`` in ``make checks-1.2``; release 1.0 from ``make layout-figures`` in
-   the mended-RTL release run)
+   the same run)
    :header-rows: 1
 
    * - Corner
@@ -482,52 +480,53 @@ allow for the 8 ps hold uncertainty. So release 1.2 tolerates this skew between 
      - ``axi_clk`` early, at most
      - Release 1.0
    * - SS
-     - 49.9
-     - 72.2
-     - 29.2 late, 90.9 early
+     - 42.5
+     - 65.0
+     - 23.0 late, 82.6 early
    * - FF
-     - 15.7
-     - 32.0
-     - 3.4 late, 43.1 early
+     - 16.0
+     - 23.6
+     - 4.7 late, 33.8 early
 
-The FF window binds: hold the two pins within 15.7 ps of each other, either way. The setup between the clocks has
+The FF window binds: hold the two pins within 16.0 ps of each other, either way. The setup between the clocks has
 hundreds of picoseconds to spare at every corner.
 
-.. list-table:: Timing, slews and trees (mended 1.2 run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
+.. list-table:: Timing, slews and trees (two-lane skew run: sign-off checks ``slack``, ``electrical``, ``clocks`` and
    ``size``, ``make check-clock-slew``, ``make check-m7`` and ``make layout-figures`` on the 1.2 layout)
    :header-rows: 1
 
    * - Figure
      - Value
    * - worst setup slack over ``func`` and ``shift`` at SS, TT and FF
-     - +33.2 ps (``func``, SS)
+     - +31.6 ps (``func``, SS)
    * - worst hold slack
-     - +2.2 ps (FF, ``cap_wr_data[61]`` into the data input of the macro ``u_cap_ref2.u_macro``), as in release 1.0
+     - +3.3 ps (FF, ``cap_wr_data[77]`` into ``g_lane[0].u_lane.y_re[16]``), as in release 1.0
    * - worst slew of any pin
-     - 293.0 ps at SS, against the Liberty limit of 320 ps
+     - 311.0 ps at FF and 309.2 ps at SS, against the Liberty limit of 320 ps
    * - worst load of a driver
-     - 15.22 fF at FF and 13.29 fF at SS, against 23.04 fF
+     - 15.30 fF at FF and 13.61 fF at SS, against 23.04 fF
    * - worst slew at any pin of either clock tree
-     - 63.4 ps at SS, 56.2 ps at TT and 53.7 ps at FF in both modes, against the constraints' 80 ps
+     - 75.3 ps at SS, 71.5 ps at TT and 71.6 ps at FF in both modes, against the constraints' 80 ps
    * - worst slew at a register clock pin, TT
-     - 50.3 ps, against the sign-off's bar of 60 ps
+     - 44.2 ps, against the sign-off's bar of 60 ps
    * - ``core_clk`` tree
-     - 1,033 ``BUFx12_ASAP7_75t_L`` and 11 ``BUFx12_ASAP7_75t_SL``, 101 ``BUFx4_ASAP7_75t_L`` delay buffers,
+     - 1,031 ``BUFx12_ASAP7_75t_L`` and 11 ``BUFx12_ASAP7_75t_SL``, 120 delay buffers (87 ``BUFx4``, 18 ``BUFx6f``,
+       5 ``BUFx10``, 3 ``BUFx2``, 3 ``BUFx5``, 2 ``BUFx4f`` and 2 ``BUFx8``, all ``_ASAP7_75t_L``),
        9 ``BUFx16f_ASAP7_75t_L`` macro clock buffers and 46 clock gates, at most 11 cells from the pin, for 8,467
        registers and 14 macro clock pins
    * - ``axi_clk`` tree
-     - 11 delay buffers (7 ``BUFx4_ASAP7_75t_L`` and, nearest the pin, 4 ``BUFx4_ASAP7_75t_SL``), ten of them in the
-       path since release 1.1 and the last left without a load, and 9 ``BUFx12_ASAP7_75t_L``, at most 12 cells from
-       the pin, for 111 registers
+     - 11 ``BUFx4_ASAP7_75t_L`` delay buffers, ten of them in the path since release 1.1 and the last left without a
+       load, and 9 ``BUFx12_ASAP7_75t_L``, at most 12 cells from the pin, for 111 registers
    * - hold buffers
-     - 2,334 ``HB4xp67_ASAP7_75t_L``
+     - 2,327 ``HB4xp67_ASAP7_75t_L``
    * - cells
-     - 71,249 placed cells, 9,926.9 um2, 54.2% of the core with the macros (release 1.1: 71,248 cells, 9,926.8 um2)
+     - 71,262 placed cells, 9,929.3 um2, 54.2% of the core with the macros (release 1.1: 71,261 cells, 9,929.2 um2)
    * - M7 shapes
-     - 326 signal shapes in 79 nets and 16,419 supply shapes, none on the top's tracks, 5,581 shapes in the abstract
+     - 337 signal shapes in 89 nets and 16,419 supply shapes, none on the top's tracks, 5,585 M7 shapes in the
+       abstract's obstructions
 
-.. list-table:: Static drop (mended 1.2 run: sign-off check ``ir`` of the 1.2 configuration; release 1.0 in the
-   mended-RTL release run: 1.40% VDD, 1.27% VSS)
+.. list-table:: Static drop (two-lane skew run: sign-off check ``ir`` of the 1.2 configuration; release 1.0 in the
+   same run: 1.40% VDD, 1.27% VSS)
    :header-rows: 1
 
    * - Figure
@@ -540,15 +539,15 @@ hundreds of picoseconds to spare at every corner.
      - 1.10 points (7.70 mV)
      - 1.23 points (8.58 mV)
 
-.. list-table:: Power at TT on the workload, one instance (mended 1.2 run: sign-off check ``power`` of the 1.2
-   configuration; release 1.0 in the mended-RTL release run: 79.9 mW, of which 7.3 mW in the clock network and
-   9.7 mW in sequential cells)
+.. list-table:: Power at TT on the workload, one instance (two-lane skew run: sign-off check ``power`` of the 1.2
+   configuration; release 1.0 in the same run: 80.0 mW, of which 7.3 mW in the clock network and 9.7 mW in
+   sequential cells)
    :header-rows: 1
 
    * - Part
      - Power
    * - total
-     - 79.9 mW (19.59 uJ over the 245.15 us of the workload), 320 mW for four instances
+     - 80.0 mW (19.61 uJ over the 245.15 us of the workload), 320 mW for four instances
    * - macros
      - 53.7 mW, of which 33.2 mW from their typical-only views and 20.5 mW the specification's macro powers
    * - clock network
@@ -629,7 +628,7 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
 26.2 ps of each other, either way.
 
 .. list-table:: 1,000 MHz grade, power at TT on the workload at 1,000 and 2,000 ps, and static drop (mended-RTL
-   release run)
+   release run; the 850 MHz column from the two-lane skew run)
    :header-rows: 1
 
    * - Part
@@ -637,7 +636,7 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
      - 850 MHz block (1.2)
    * - total
      - 90.4 mW
-     - 79.9 mW
+     - 80.0 mW
    * - macros
      - 59.4 mW
      - 53.7 mW
@@ -655,7 +654,7 @@ Balance your trees to these register means, as at 850 MHz. The FF window binds: 
      - 1.2 mW
    * - SLVT share of the cells
      - 0.97%
-     - 0.03%
+     - 0.02%
    * - the block's worst static drop
      - 1.55%
      - 1.40%
@@ -804,7 +803,8 @@ release record).
      - 59.2 ps
      - 53.1 ps
 
-.. list-table:: Release 3.0, power at TT on the workload and static drop (mended-RTL release run)
+.. list-table:: Release 3.0, power at TT on the workload and static drop (mended-RTL release run; the 1.2 column
+   from the two-lane skew run)
    :header-rows: 1
 
    * - Part
@@ -812,7 +812,7 @@ release record).
      - Release 1.2
    * - total
      - 81.8 mW
-     - 79.9 mW
+     - 80.0 mW
    * - macros
      - 53.7 mW
      - 53.7 mW
@@ -830,7 +830,7 @@ release record).
      - 1.2 mW
    * - SLVT share of the cells
      - 0.02%
-     - 0.03%
+     - 0.02%
    * - the block's worst static drop
      - 1.42% (VSS), 1.41% (VDD)
      - 1.40% (VDD)
@@ -884,15 +884,15 @@ equivalent to it.
    * - Changed
      - Not changed
    * - The ``ID`` value, the RTL constant that gives it, and the routed netlist and SPEF: one added gate
-       (``eco_id_and_5``) and four nets rerouted on M1 to M4 and the vias V1 to V3, among them the decode of register
-       number 0.
-     - Every other cell, its master and its place, taps included, and every other net's wires; M5 to M9 and the vias
-       V4 to V9, the supply grid and the M7 tracks left to the top.
-   * - The slack into the ``ID`` bit's register, which keeps 343.7 ps of setup and 118.3 ps of hold at SS, and
-       694.6 ps and 55.5 ps at FF.
-     - The clock trees and their insertion, and so the tolerance to skew between the clock pins (15.7 ps late and
-       32.0 ps early at FF); the pins, their order and shapes, the outline and the abstract; the worst setup
-       (+33.2 ps) and hold (+2.2 ps) slack, slews, the scan chains, the power and the static drop.
+       (``eco_id_and_5``) and three nets rerouted on M1 to M5 and the vias V1 to V4, among them the decode of
+       register number 0.
+     - Every other cell, its master and its place, taps included, and every other net's wires; M6 to M9 and the vias
+       V5 to V9, the supply grid and the M7 tracks left to the top.
+   * - The slack into the ``ID`` bit's register, which keeps 357.2 ps of setup and 118.4 ps of hold at SS, and
+       704.6 ps and 55.6 ps at FF.
+     - The clock trees and their insertion, and so the tolerance to skew between the clock pins (16.0 ps late and
+       23.6 ps early at FF); the pins, their order and shapes, the outline and the abstract; the worst setup
+       (+31.6 ps) and hold (+3.3 ps) slack, slews, the scan chains, the power and the static drop.
 
 A top that uses the 1.1 views can take the 1.2 views without other changes. Releases 1.0 and 1.1 stay buildable:
 ``make`` rebuilds 1.0, ``make eco-1.1`` applies the 1.1 ECO to it, and ``make eco-1.2`` applies the patches of
@@ -902,13 +902,12 @@ Release 1.1
 -----------
 
 Release 1.1 changes the metal of release 1.0 and nothing else. The ``axi_clk`` pin reaches its tree through a chain
-of eleven delay buffers (``BUFx4_ASAP7_75t_L``, the four nearest the pin ``BUFx4_ASAP7_75t_SL``), which the tree
-stage added so that both clocks reach their registers at the same mean time. In release 1.0 that left the block a
-one-sided window: ``axi_clk`` could reach its pin at most 3.4 ps after ``core_clk`` at FF, and up to 43.1 ps before
-it. Release 1.1 feeds the root buffer of the ``axi_clk`` tree from the tenth buffer of the chain instead of the
+of eleven delay buffers (``BUFx4_ASAP7_75t_L``), which the tree stage added so that both clocks reach their registers
+at the same mean time. In release 1.0 that left the block a one-sided window: ``axi_clk`` could reach its pin at most
+4.7 ps after ``core_clk`` at FF, and up to 33.8 ps before it. Release 1.1 feeds the root buffer of the ``axi_clk`` tree from the tenth buffer of the chain instead of the
 eleventh. The eleventh keeps its input connected and drives nothing. One buffer is the finest step that a metal-only
 change has: skipping one moves ``axi_clk`` 14.8 ps earlier at FF and 25.5 ps at SS, and skipping two would leave about
-13 ps of the early tolerance at FF. ``make eco-1.1`` writes the delay of each buffer (``chain_SS.txt``,
+4 ps of the early tolerance at FF. ``make eco-1.1`` writes the delay of each buffer (``chain_SS.txt``,
 ``chain_FF.txt``) and the split that each tap would give (``tap.txt``) into ``build/dpd_eco/``.
 
 .. list-table:: What release 1.1 changes
@@ -920,11 +919,11 @@ change has: skipping one moves ``axi_clk`` 14.8 ps earlier at FF and 25.5 ps at 
        eleventh buffer's output has lost its wire and its load. Their wires are on M1 to M5 and the vias V1 to V4.
      - Every cell, its master and its place, fill and taps included; every other net's wires; M6 to M9 and the vias
        V5 to V9, the supply grid and the M7 tracks left to the top.
-   * - The ``axi_clk`` insertion (20 ps earlier at SS, 12 ps at FF) and with it the timing models' ``axi_clk`` clock
+   * - The ``axi_clk`` insertion (18.6 ps earlier at SS, 10.8 ps at FF) and with it the timing models' ``axi_clk`` clock
        tree paths and clock-to-output arcs of the AXI4-Lite outputs, the SPEF and the routed netlist.
      - The function and the RTL; the ``ID`` register still reads 0x44504401, so software cannot tell 1.0 from 1.1
        (release 1.2 changes that).
-   * - The tolerance to skew between the clock pins, now at least 15.7 ps each way at FF.
+   * - The tolerance to skew between the clock pins, now at least 16.0 ps each way at FF.
      - The pins, their order and shapes, the outline, the abstract's obstructions and free M7 tracks, the ``core_clk``
        tree, the scan chains, the power and the static drop.
 
@@ -935,9 +934,10 @@ eco-1.1`` applies the ECO to it.
 What was checked
 ----------------
 
-The mended-RTL release run and the mended 1.2 run signed off all three layouts, and ``make signoff`` then ran in one
-piece on their build. On the 1.2 layout the sign-off's frozen table held the placement, the clock tree, the ports,
-pins, pin order and outline, and the layers M5 to M9 and V4 to V9, against the release 1.1 database, and found one
+The two-lane skew run signed off all three layouts, each with ``--record`` and again with ``--release``, one run at a
+time on its build; ``make signoff`` did not run in one piece at that commit. On the 1.2 layout the sign-off's frozen
+table held the placement, the clock tree, the ports, pins, pin order and outline, and the layers M6 to M9 and V5 to
+V9, against the release 1.1 database, and found one
 cell added and none removed, resized or moved (fill cells are not counted). Its equivalence check proved the 1.2
 netlist against the 1.2 RTL synthesized with the 1.0 script, and its bench and gate-level runs read 0x44504421 at
 ``ID``. The figures below are those of the 1.2 configuration. It passed every check of the sign-off that applies to
@@ -948,7 +948,7 @@ through every chain, the four-state reset run (on the 1.2 RTL), the Vt mix, the 
 the clock-tree slew, the ``axi_clk`` insertion, the tolerance to skew between the clock pins (at least 15 ps each way
 at SS and FF), and the hand-off views, alone and as a top reads them. The table says where each check stops.
 
-.. list-table:: Reach of the checks (mended 1.2 run, and four more DRC draws on the release 1.0 layout of commit
+.. list-table:: Reach of the checks (two-lane skew run, and four more DRC draws on the release 1.0 layout of commit
    198a3f1)
    :header-rows: 1
 
@@ -961,8 +961,8 @@ at SS and FF), and the hand-off views, alone and as a top reads them. The table 
        distinct windows, an estimate from the window files. The sign-off also reran the router's rule check on the whole block and
        found no marker. The 1.2 ECO stage reran the router's rule check around the rerouted nets. Whether a window of
        the draw held the 1.2 edit or the two nets rerouted in 1.1 was not established.
-     - The other windows against the kit's deck. Markers in the rules that stock blocks also break (17,925 in the
-       mended 1.2 run's draw) are not judged.
+     - The other windows against the kit's deck. Markers in the rules that stock blocks also break (18,037 in the
+       two-lane skew run's draw of 1.2) are not judged.
    * - antenna
      - ``check_antennas`` after detailed routing found nothing.
      - The kit has no antenna rules, so the sign-off's antenna check had nothing to judge, and the abstract carries no
@@ -980,8 +980,8 @@ at SS and FF), and the hand-off views, alone and as a top reads them. The table 
        and both models, a setup or clock-to-output arc on every pin that needs one, the insertion of both clocks, and
        every FF delay below its SS twin (104 arcs).
      - ``make check-views-top`` reads them as a top does, with the guard files applied, and compares each port's
-       slack with flat timing at SS and FF. On the 1.2 views of the mended 1.2 run no port was optimistic by more
-       than 8 ps (worst +4.3 ps, setup of ``scan_in[14]`` at SS).
+       slack with flat timing at SS and FF. On the 1.2 views of the two-lane skew run no port was optimistic by more
+       than 8 ps (worst +4.3 ps, setup of ``scan_in[3]`` at SS).
    * - M7 over the block
      - No block shape lies on the top's tracks.
      - The block's parasitics were extracted without your wires on those tracks, so their coupling to the block's M7

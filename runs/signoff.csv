@@ -2,20 +2,20 @@ name,figure,value
 dpd,bench_gram_cycles,71709
 dpd,bench_gram_lanes,2
 dpd,bench_solve_cycles,31423
-dpd,cell_area_um2,9926.78
+dpd,cell_area_um2,9929.18
 dpd,core_area_um2,23724.6
 dpd,die_area_um2,24412.8
 dpd,excepted_endpoints,16
 dpd,exceptions,4
 dpd,gram_lane_cycles,143418
-dpd,hold_slack_ns,0.002186
+dpd,hold_slack_ns,0.00329
 dpd,max_delays_ns,1.176
 dpd,period_ns,1.176
-dpd,power_mw,79.9209
-dpd,setup_slack_ns,0.033192
+dpd,power_mw,79.9777
+dpd,setup_slack_ns,0.031649
 dpd,synth_cells,69211
 dpd,timed_endpoints,35736
-dpd,wire_length_um,371968
+dpd,wire_length_um,372843
 dpd-1000,bench_gram_cycles,71709
 dpd-1000,bench_gram_lanes,2
 dpd-1000,bench_solve_cycles,31423
@@ -36,37 +36,37 @@ dpd-1000,wire_length_um,373697
 dpd-eco,bench_gram_cycles,71709
 dpd-eco,bench_gram_lanes,2
 dpd-eco,bench_solve_cycles,31423
-dpd-eco,cell_area_um2,9926.78
+dpd-eco,cell_area_um2,9929.18
 dpd-eco,core_area_um2,23724.6
 dpd-eco,die_area_um2,24412.8
 dpd-eco,excepted_endpoints,16
 dpd-eco,exceptions,4
 dpd-eco,gram_lane_cycles,143418
-dpd-eco,hold_slack_ns,0.002186
+dpd-eco,hold_slack_ns,0.003292
 dpd-eco,max_delays_ns,1.176
 dpd-eco,period_ns,1.176
-dpd-eco,power_mw,79.9211
-dpd-eco,setup_slack_ns,0.033192
+dpd-eco,power_mw,79.9779
+dpd-eco,setup_slack_ns,0.031649
 dpd-eco,synth_cells,69211
 dpd-eco,timed_endpoints,35736
-dpd-eco,wire_length_um,371969
+dpd-eco,wire_length_um,372844
 dpd-id,bench_gram_cycles,71709
 dpd-id,bench_gram_lanes,2
 dpd-id,bench_solve_cycles,31423
-dpd-id,cell_area_um2,9926.87
+dpd-id,cell_area_um2,9929.27
 dpd-id,core_area_um2,23724.6
 dpd-id,die_area_um2,24412.8
 dpd-id,excepted_endpoints,16
 dpd-id,exceptions,4
 dpd-id,gram_lane_cycles,143418
-dpd-id,hold_slack_ns,0.002186
+dpd-id,hold_slack_ns,0.003292
 dpd-id,max_delays_ns,1.176
 dpd-id,period_ns,1.176
-dpd-id,power_mw,79.9211
-dpd-id,setup_slack_ns,0.033192
+dpd-id,power_mw,79.9779
+dpd-id,setup_slack_ns,0.031649
 dpd-id,synth_cells,69212
 dpd-id,timed_endpoints,35736
-dpd-id,wire_length_um,371970
+dpd-id,wire_length_um,372846
 dpd-lanes3,bench_gram_cycles,48161
 dpd-lanes3,bench_gram_lanes,3
 dpd-lanes3,bench_solve_cycles,31423

@@ -9,8 +9,8 @@ SRAM macros. `LANES` is 2. A 1,000 MHz grade of the same block, release 2.0, is 
 the same die and with the same pins (`make grade`). A three-lane derivative, release 3.0, is the same block at
 `LANES` = 3 and 850 MHz in an outline of its own, with release 1.0's ports on the same edges in the same order
 (`make lanes3`). Every release is laid out from the RTL of commit 3179ed8, which mends three faults of the earlier
-layouts: releases 1.0, 1.1, 2.0 and 3.0 in the release run of `runs/2026-12-26-mended-rtl.rst`, and release 1.2 as
-the 1.1 layout with its ECO in `runs/2026-12-26-release-1.2-mended.rst` (section Release).
+layouts: releases 2.0 and 3.0 in the release run of `runs/2026-12-26-mended-rtl.rst`, and releases 1.0, 1.1 and 1.2,
+whose tree stage trims the two-lane clock tree, in `runs/2026-12-26-two-lane-skew.rst` (section Release).
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -18,39 +18,37 @@ The routed block without its supply grid (`make picture`).
 
 ## Targets and results
 
-Figures are those of the two-lane layouts from the mended RTL, built in the release run of
-`runs/2026-12-26-mended-rtl.rst`: release 1.0 from synthesis and the 1.1 metal-only ECO on it, each signed off with
-`--record` and again with `--release` on the same build, and release 1.2, the functional ECO on that 1.1 layout, in
-`runs/2026-12-26-release-1.2-mended.rst` on the same build. The views and their check are those of the second run,
-whose views give the data inputs the port driver's slew. The macro views are typical-only, so paths through the
-macros, power and IR drop are estimates.
+Figures are those of the two-lane layouts of `runs/2026-12-26-two-lane-skew.rst`: release 1.0 laid out again from
+its tree stage on the build of the mended-RTL release run (whose synthesis and placement it keeps), the 1.1 metal-only
+ECO on it and the 1.2 functional ECO on that, each signed off with `--record` and again with `--release` on the same
+build. The macro views are typical-only, so paths through the macros, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +33.2 ps worst setup over func and shift, SS, TT and FF | release run, 1.0 and 1.1 |
-| Hold at SS and FF | >= 0 | +2.2 ps worst (FF), +8.6 ps at SS, after four SLVT buffers in the `axi_clk` delay chain | release run, 1.0 |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +31.6 ps worst setup over func and shift, SS, TT and FF | 1.0, 1.1 and 1.2 |
+| Hold at SS and FF | >= 0 | +3.3 ps worst (FF), +6.6 ps at SS, with no ECO swap | 1.0, 1.1 and 1.2 |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 71,709 x 2 = 143,418 | bench `workload` |
 | Solve | < 40,000 cycles | 31,423 | bench `workload` |
-| Cells | about 50,000 | 65,216 logic cells at synthesis (69,211 by the sign-off's count), 71,248 placed cells after the tree and repair | release run |
+| Cells | about 50,000 | 65,216 logic cells at synthesis (69,211 by the sign-off's count), 71,261 placed cells after the tree and repair | 1.0 |
 | Outline | 1.6:1, die <= 24,413 um2 | 194.40 x 122.04 um core (1.593), 196.56 x 124.20 um die (24,412.8 um2), the released outline | check-pins, release run `goals` |
 | Starting utilization | 52% | 51.9%; 54.2% after the tree and repair | floorplan, final stage |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 1.1: 5.6 ps earlier at SS, 0.1 ps at FF (extracted); 1.0: 14.1 and 11.7 ps later | check-clock-insertion |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | 1.1: `axi_clk` 15.7 ps late or 32.0 ps early at FF, 49.9 or 72.2 ps at SS; 1.0: 3.4 or 43.1 ps at FF | `make checks-1.1` (`scripts/checks/check_clock_tolerance.sh`), layout figures of 1.0 |
-| SLVT share | <= 35% | 0.03% (21 cells, among them the tree stage's slew swaps and four `axi_clk` delay buffers) | check-vt |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 1.1: 8.5 ps later at SS, 3.4 ps at FF (extracted); 1.0: 27.1 and 14.2 ps later | check-clock-insertion |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF (1.1) | 1.1: `axi_clk` 16.0 ps late or 23.6 ps early at FF, 42.5 or 65.0 ps at SS; 1.0: 4.7 or 33.8 ps at FF | `make checks-1.1` (`scripts/checks/check_clock_tolerance.sh`), layout figures of 1.0 |
+| SLVT share | <= 35% | 0.02% (17 cells: 11 clock buffers of the tree stage's slew step, 6 repair resizes) | check-vt |
 | Every third M7 track free | no wire on the top's tracks | 0 shapes on 1,024 owned tracks | check-m7 |
 | Pin edges | streams west, coefficients east, AXI, clocks, resets, scan south | all 289 pins on their edges | check-pins |
 | Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | release run |
-| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | frozen table and goals pass; the tap moves one buffer up the `axi_clk` delay chain | release run `frozen`, `goals` |
+| Metal-only ECO (1.1) | no cell added, removed, resized or moved; base layers frozen | frozen table and goals pass; the tap moves one buffer up the `axi_clk` delay chain | 1.1 `frozen`, `goals` |
 | `ID` version field (1.2) | tells the release; 1.0 and 1.1 read 0x44504401 | 0x44504421 by the bench on the patched RTL and on the 1.2 routed netlist | 1.2 run `bench`, `gatesim` |
-| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 AND2 added on three fillers' sites, none removed, resized or moved; 4 nets rerouted on M1 to M4, M5 to M9 unchanged; equivalent to the patched RTL's synthesis | 1.2 run `goals`, `frozen`, `equiv` |
-| Static IR drop | <= 2.5% per rail | 1.40% worst rail | release run |
-| Slew and capacitance | Liberty limits | no pin over its limit in either mode | release run |
-| Clock-tree slew | <= 80 ps at every tree pin (constraints) | 63.4 ps SS, 56.2 ps TT, 53.7 ps FF, both modes | check-clock-slew |
-| `core_clk` skew at the registers | aim under 50 ps at SS | 56.9 ps SS, 32.6 ps FF (extracted), over the aim | check-clock-insertion |
+| Functional ECO (1.2) | at most the cells the edit needs; none moved or resized; equivalent to the patched RTL | 1 AND2 added on three fillers' sites, none removed, resized or moved; 3 nets rerouted on M1 to M5, M6 to M9 unchanged; equivalent to the patched RTL's synthesis | 1.2 `goals`, `frozen`, `equiv` |
+| Static IR drop | <= 2.5% per rail | 1.40% worst rail | 1.0, 1.1 and 1.2 |
+| Slew and capacitance | Liberty limits | no pin over its limit in either mode; worst slew 311.0 ps against 320 ps (FF) | 1.0, 1.1 and 1.2 |
+| Clock-tree slew | <= 80 ps at every tree pin (constraints) | 75.3 ps SS, 71.5 ps TT, 71.6 ps FF, both modes | check-clock-slew |
+| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 44.7 ps SS, 32.9 ps FF (extracted) | check-clock-insertion, sign-off `clock_skew_ns` |
 | Views read by a top | per-port slack within 8 ps of flat timing | 277 ports at SS and FF; from -3.3 to +4.3 ps at SS and -2.9 to +3.2 ps at FF (1.0 and 1.1) | check-views-top |
-| Power | | 79.9 mW at TT on the workload, 7.3 mW of it in the clock (estimate) | release run |
-| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | release run `coverage` |
-| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | release run `mutants` |
+| Power | | 80.0 mW at TT on the workload, 7.3 mW of it in the clock (estimate) | 1.0 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | 1.0 `coverage` |
+| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | 1.0 `mutants` |
 
 ### 1,000 MHz grade
 
@@ -60,27 +58,27 @@ The grade's routed layout without its supply grid (`make grade-picture`).
 
 Figures of the grade's layout from the mended RTL, built from synthesis in the release run of
 `runs/2026-12-26-mended-rtl.rst`: its sign-off on `signoff/dpd_1000.toml` and the project's checks on it. The 850 MHz
-column gives release 1.2's figures from the mended-RTL build, as the table above does.
+column gives release 1.2's figures from `runs/2026-12-26-two-lane-skew.rst`, as the table above does.
 
 | Target | Specification | 1,000 MHz grade | 850 MHz (1.2) |
 |---|---|---|---|
-| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +2.3 ps worst over func and shift, SS, TT and FF, after one SLVT swap in the ECO stage | +33.2 ps |
-| Hold at SS and FF | >= 0 | +6.6 ps (FF); +15.2 ps at SS | +2.2 ps (FF) |
+| Core clock at SS with OCV | 1,000 ps (850 MHz: 1,176 ps), setup slack >= 0 | +2.3 ps worst over func and shift, SS, TT and FF, after one SLVT swap in the ECO stage | +31.6 ps |
+| Hold at SS and FF | >= 0 | +6.6 ps (FF); +15.2 ps at SS | +3.3 ps (FF) |
 | Synthesized area | within about 1% of the 850 MHz netlist's | 11,611.2 um2, 65,044 logic cells (-0.07%) | 11,619.1 um2, 65,216 |
 | Die and pins | release 1.0's | frozen table: ports, pins, pin order and outline equal to release 1.0 | release 1.0 |
 | Starting utilization | 52% | 51.8%; 54.8% after the tree and repair | 51.9%; 54.2% |
-| SLVT share | <= 35% | 0.97% | 0.03% |
-| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.8 ps earlier at SS, 9.6 ps at FF (extracted) | 5.6 and 0.1 ps earlier |
-| `core_clk` skew at the registers | under 50 ps at SS | 46.0 ps SS, 31.7 ps FF | 56.9 ps, 32.6 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 26.2 ps late and 32.1 ps early at FF, 60.8 and 77.6 ps at SS | 15.7 and 32.0 ps at FF |
-| Clock-tree slew | <= 80 ps | 69.3 ps SS, 65.1 ps TT, 64.7 ps FF, both modes | 63.4 ps |
+| SLVT share | <= 35% | 0.97% | 0.02% |
+| `axi_clk` insertion against mean `core_clk` | within 30 ps at SS and FF | 13.8 ps earlier at SS, 9.6 ps at FF (extracted) | 8.5 and 3.4 ps later |
+| `core_clk` skew at the registers | under 50 ps at SS | 46.0 ps SS, 31.7 ps FF | 44.7 ps, 32.9 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 26.2 ps late and 32.1 ps early at FF, 60.8 and 77.6 ps at SS | 16.0 and 23.6 ps at FF |
+| Clock-tree slew | <= 80 ps | 69.3 ps SS, 65.1 ps TT, 64.7 ps FF, both modes | 75.3 ps |
 | Every third M7 track free, pin edges | as at 850 MHz | 0 shapes on 1,024 owned tracks; 289 pins on their edges | the same |
 | Scan | 16 chains shifting through | 16 chains, every bit through every chain | the same |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc (52 windows) and lvs pass | the same |
 | `ID` | 0x44504402 | read on the grade's RTL and netlist; the same bench fails on the 1.2 netlist (`make test-id-1.2`) | 0x44504421 |
 | Static IR drop | <= 2.5% per rail | 1.55% worst rail | 1.40% |
 | Views read by a top | within 8 ps of flat timing | +3.2 ps worst (SS setup) | +4.3 ps (SS setup) |
-| Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 79.9 mW: 7.3, 9.7, 9.2, 53.7, 1.2 |
+| Power at TT, workload at 1,000 and 2,000 ps | | 90.4 mW: clock 8.5, sequential 11.4, combinational 11.1, macros 59.4, leakage 1.3 within them | 80.0 mW: 7.3, 9.7, 9.2, 53.7, 1.2 |
 
 ### Three-lane derivative
 
@@ -95,47 +93,50 @@ built from synthesis in the release run of `runs/2026-12-26-mended-rtl.rst`, wit
 | Target | Specification | Three-lane derivative | 850 MHz (1.2) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 passed with `--record`; `--release`: see Release | PASS |
-| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.6 ps worst over func and shift, SS, TT and FF | +33.2 ps |
-| Hold at SS and FF | >= 0 | +10.2 ps (FF), +16.9 ps (SS) | +2.2 ps (FF) |
+| Core clock at SS with OCV | 1,176 ps, setup slack >= 0 | +37.6 ps worst over func and shift, SS, TT and FF | +31.6 ps |
+| Hold at SS and FF | >= 0 | +10.2 ps (FF), +16.9 ps (SS) | +3.3 ps (FF) |
 | Gram phase | `gram_cycles * LANES` <= 150,000 | 48,161 x 3 = 144,483 on the RTL and the routed netlist | 143,418 |
-| Cells | ceiling 100,000 | 74,260 logic cells at synthesis (78,734 by the sign-off's count), 80,473 placed | 65,216, 71,249 |
+| Cells | ceiling 100,000 | 74,260 logic cells at synthesis (78,734 by the sign-off's count), 80,473 placed | 65,216, 71,262 |
 | Outline | die area <= 26,992 um2 (the limits' goal) | 204.39 x 128.52 um core (1.590), 206.55 x 130.68 um die, 26,991.95 um2; 51.7% at the start, 53.8% routed | 24,412.8 um2 |
 | Ports and pin order | release 1.0's, on the same edges in the same order | `frozen` ports and pin_order: 0 changes; each pin at its release 1.0 fraction of the edge | release 1.0 |
 | Tap register | compact beside the column selects, about 27 um | a fixed array of 27.86 x 28.08 um | 86.9 um wide |
-| SLVT share | <= 35% | 0.02% (11 clock buffers of the tree stage's slew step, 3 repair resizes) | 0.03% |
-| Clock-tree slew | <= 80 ps, met by the tree stage alone | 59.2 ps SS, 52.4 TT, 53.1 FF; the ECO stage swapped nothing | 63.4 ps |
-| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 47.2 ps SS, 37.0 ps FF | 56.9, 32.6 ps |
-| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 38.7 ps late and 31.6 ps early at FF, 84.8 and 83.1 ps at SS | 15.7 and 32.0 ps at FF |
+| SLVT share | <= 35% | 0.02% (11 clock buffers of the tree stage's slew step, 3 repair resizes) | 0.02% |
+| Clock-tree slew | <= 80 ps, met by the tree stage alone | 59.2 ps SS, 52.4 TT, 53.1 FF; the ECO stage swapped nothing | 75.3 ps |
+| `core_clk` skew at the registers | aim under 50 ps at SS and FF | 47.2 ps SS, 37.0 ps FF | 44.7, 32.9 ps |
+| Skew between the clock pins that the block tolerates | at least 15 ps each way at SS and FF | 38.7 ps late and 31.6 ps early at FF, 84.8 and 83.1 ps at SS | 16.0 and 23.6 ps at FF |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | the same |
 | Static IR drop | <= 2.5% per rail | 1.42% worst rail, 11 M9 pairs at 19.788 um pitch | 1.40% |
 | Views read by a top | within 8 ps of flat timing | +4.0 ps worst (SS setup) | +4.3 ps (SS setup) |
-| Power at TT, workload | | 81.8 mW: clock 7.6, sequential 10.5, combinational 9.9, macros 53.7 | 79.9 mW |
-| Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 24.5 GB (1.0) |
+| Power at TT, workload | | 81.8 mW: clock 7.6, sequential 10.5, combinational 9.9, macros 53.7 | 80.0 mW |
+| Detailed route | one at a time in 48 GiB | 53 min 29 s, peak 26.4 GB (router), release run | 39 min 53 s (1.0) |
 
 ## Release
 
-Every configuration is laid out from the mended RTL (commit 3179ed8) in one clean-checkout build. Releases 1.0, 1.1,
-2.0 and 3.0 were built in the run recorded in `runs/2026-12-26-mended-rtl.rst`, whose flow is that of commit 9dbe75a,
-and of 3a5bd80 for the 1.1 ECO; that run found five faults of the flow with the new netlists, each fixed while it went
-on. Release 1.2 was made on the same build in the run recorded in `runs/2026-12-26-release-1.2-mended.rst`, by the
-ECO script of commit dce4571, which chooses its edit by function and proves it. That run also wrote every
-configuration's views again at commit 9f8c4fd, whose timing models hold the port driver's slew at every input, and
-then ran `make signoff` in one piece on the build. Sign-off on that build:
+Every configuration is laid out from the mended RTL (commit 3179ed8) in one clean-checkout build. Releases 2.0 and 3.0
+were built in the run recorded in `runs/2026-12-26-mended-rtl.rst`, whose flow is that of commit 9dbe75a; that run
+found five faults of the flow with the new netlists, each fixed while it went on, and `make signoff` then ran in one
+piece on its build at commit 9f8c4fd (`runs/2026-12-26-release-1.2-mended.rst`), with SIGNOFF PASS on both (30
+passed each). Releases 1.0, 1.1 and 1.2 were laid out again on the same build in the run recorded in
+`runs/2026-12-26-two-lane-skew.rst`: its two-lane tree stage trims the clock tree after the clock-slew step, with
+every branch of more than 256 registers split into its subtrees, which took the `core_clk` skew at the registers from
+56.9 to 44.7 ps at SS. Release 1.0 was laid out from its tree stage on, then the 1.1 and 1.2 ECOs on it. The tree and
+ECO stages of 2.0 and 3.0 ran again with the changed scripts and wrote byte-equal databases, so their layouts and
+sign-offs stand. Sign-off on that build:
 
-| Release | Configuration | `--record` | `--release` | `make signoff` at 9f8c4fd | Own checks |
-|---|---|---|---|---|---|
-| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | all passed |
-| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed (the first try failed `frozen` on an M6 via) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 15.7 and 32.0 ps at FF |
-| 1.2 | `signoff/dpd_id.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 15.7 and 32.0 ps at FF |
-| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 26.2 and 32.1 ps at FF |
-| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 38.7 and 31.6 ps at FF |
+| Release | Configuration | `--record` | `--release` | Own checks |
+|---|---|---|---|---|
+| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | all passed |
+| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
+| 1.2 | `signoff/dpd_id.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
+| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 26.2 and 32.1 ps at FF |
+| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 38.7 and 31.6 ps at FF |
 
-Every release is therefore signed off on the mended RTL with every own check passing. The 1.2 ECO adds one
-`AND2x2_ASAP7_75t_L` on three filler sites, which ANDs bit 5's register-value term with the decode of register number
-0 (low at register 0), and reroutes four nets on M1 to M4; `[frozen]` holds M5 to M9 and V4 to V9 to the 1.1
-database. The earlier 1.2 script, which looked for an AND3 read gate, stays in the tree as
-`eco/superseded/eco_id_and3.py`, outside the build and CI; it runs at commit 8ca5585. The layouts of the release
-commits below were built from the RTL before the mend and carry its three faults.
+The 2.0 and 3.0 rows are those of `runs/2026-12-26-mended-rtl.rst`. Every release is therefore signed off on the
+mended RTL with every own check passing. The 1.2 ECO adds one `AND2x2_ASAP7_75t_L` on three filler sites, which ANDs
+bit 5's register-value term with the decode of register number 0 (low at register 0), and reroutes three nets on M1
+to M5; `[frozen]` holds M6 to M9 and V5 to V9 to the 1.1 database. The earlier 1.2 script, which looked for an AND3
+read gate, stays in the tree as `eco/superseded/eco_id_and3.py`, outside the build and CI; it runs at commit 8ca5585.
+The layouts of the release commits below were built from the RTL before the mend and carry its three faults.
 
 Release 3.0, the three-lane derivative, is commit 5db5b2b, recorded in `runs/2026-12-25-release-3.0.rst`. In a clean
 checkout with `build/` linked to an empty folder, `make signoff` rebuilt every release. Release 1.0's final DEF is
@@ -285,7 +286,8 @@ with `--release` too.
 Open at 3.0:
 
 - `make signoff` ran in one piece at commit 9f8c4fd on the mended-RTL build, whose databases it kept because their
-  inputs had not changed; it has not run from an empty build in one piece at that commit. The mended-RTL run was one
+  inputs had not changed; it has not run from an empty build in one piece at that commit, nor in one piece since
+  the two-lane tree stage changed (`runs/2026-12-26-two-lane-skew.rst` ran its sign-offs and checks one by one). The mended-RTL run was one
   build over the commits that fixed the flow, with one detailed route and at most two sign-off runs at a time, and the
   machine's memory in use peaked at 31.4 GiB (`runs/2026-12-26-mended-rtl.rst`). Start it early in a session, as
   `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by
@@ -311,7 +313,9 @@ solver bench's range cases, `make -C tests/unit/solver range`). `DONE`, `PIVOT_E
 faults of the flow that the new layouts showed are fixed too: each lane count keeps its released core outline, the
 scan restitch finds an output port behind any buffers, the ECO stage swaps cells for SLVT twins on setup misses and
 buffers of the `axi_clk` delay chain on a `core_clk` to `axi_clk` hold miss, and the two-lane tree stage holds its
-clock nets under 74 ps on a global route as the derivative's does (`runs/2026-12-26-mended-rtl.rst`). Release 1.2 is
+clock nets under 74 ps on a global route as the derivative's does (`runs/2026-12-26-mended-rtl.rst`), and then trims
+its branch balance, with every branch of more than 256 registers split into its subtrees, which brought the
+two-lane `core_clk` skew at the registers to 44.7 ps at SS and 32.9 ps at FF (`runs/2026-12-26-two-lane-skew.rst`). Release 1.2 is
 laid out on the mended 1.1 layout by an ECO script that chooses its one-gate edit by function against the synthesis
 of the patched RTL and proves it with Yosys's SAT solver (`make test-eco-cone` shows the prover rejecting wrong
 edits), and the views compute their check arcs with the port driver's slew, which brought the worst port difference
@@ -323,14 +327,19 @@ Open with the mended RTL:
   (1.1), 8ca5585 (1.2), 52959e0 (2.0) and 5db5b2b (3.0) and of every run recorded before
   `runs/2026-12-26-mended-rtl.rst`. The `ID` register reads the same on them as on the mended layouts.
 - The 1.2 edit takes the decode of register number 0, the only net of the layout with that function, which the 1.1
-  layout routes on M4, so the 1.2 layout changes M1 to M4 and the vias V1 to V3 where the earlier 1.2 layout changed
-  M1 to M3 and V1 and V2.
-- The two-lane `core_clk` skew at the registers is 56.9 ps at SS against the aim of 50 ps: the tree stage's
-  clock-slew drivers were not balanced again after the swaps and second drivers.
+  layout routes up to M5, so the 1.2 layout changes M1 to M5 and the vias V1 to V4, as the 1.1 ECO may; the earlier
+  1.2 layouts changed M1 to M3 or M1 to M4.
+- The two-lane trim cannot speed up a subtree of a split branch, which only gains a delay buffer, so the latest
+  branch stays 15.1 ps past the median on the route estimate; the FF skew (32.9 ps) did not improve. The trim
+  raised the worst clock-tree pin slew to 75.3 ps at SS against the 80 ps limit, where the slew step's route
+  estimate read that net under its 74 ps target.
+- The routed block's ECO stage decides with both corners loaded, where the port budgets count from another register
+  than at sign-off, and judges one corner a session (`flow/eco_judge.tcl`); with both loaded it read a scan input's
+  hold at -0.4 ps at SS that reads +11.5 ps with SS alone. Its swap choices still see the mixed budgets.
 - The grade's setup margin is +2.3 ps at SS, after one SLVT swap in the ECO stage.
-- The two-lane block still matches `axi_clk` to `core_clk` on the placement estimate in its tree stage, and its ECO
-  stage then takes `axi_clk` earlier by SLVT buffers in the delay chain; the grade and the derivative lead `axi_clk`
-  in the tree stage instead.
+- The two-lane block still matches `axi_clk` to `core_clk` on the placement estimate in its tree stage, which put
+  1.0's `axi_clk` 27.1 ps after `core_clk` at SS on extraction, inside the 30 ps limit; 1.1's tap brings it to
+  8.5 ps. The grade and the derivative lead `axi_clk` in the tree stage instead.
 - The clock-slew step keeps the first driver in place on the two-lane tree and moves it on the derivative's; moving
   it on the two-lane tree left one net at 94.9 ps with one load.
 - The control bench's `STATUS` test reads `ADAPT_COUNT` and `ERROR_COLUMN` one AXI round trip after `STATUS`, so only
