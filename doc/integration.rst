@@ -934,8 +934,8 @@ eco-1.1`` applies the ECO to it.
 What was checked
 ----------------
 
-The two-lane skew run signed off all three layouts, each with ``--record`` and again with ``--release``, one run at a
-time on its build; ``make signoff`` did not run in one piece at that commit. On the 1.2 layout the sign-off's frozen
+The two-lane skew run signed off all three layouts, each with ``--record`` and again with ``--release`` on its build,
+and ``make signoff`` then ran in one piece on that build at commit 2a6f0ff. On the 1.2 layout the sign-off's frozen
 table held the placement, the clock tree, the ports, pins, pin order and outline, and the layers M6 to M9 and V5 to
 V9, against the release 1.1 database, and found one
 cell added and none removed, resized or moved (fill cells are not counted). Its equivalence check proved the 1.2

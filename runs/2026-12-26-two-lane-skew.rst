@@ -211,14 +211,18 @@ added and none removed, resized or moved.
      - -3.3 to +4.3 ps at SS, -2.9 to +3.2 ps at FF
      - the same
 
+Then ``scripts/watch_memory.sh build/release_memory_h.log make signoff`` at commit 2a6f0ff, on the same build,
+ran every configuration's sign-off and own checks: SIGNOFF PASS on 1.0 (29 passed), 1.1, 1.2, 2.0 and 3.0 (30
+each), every own check passing on the five layouts, exit status 0 after 1 h 17 min 5 s, memory in use at most
+28.3 GiB. ``.ci/run`` passed beside it on a fresh clone at the same commit with an empty home folder, in 19 min 10 s.
+
 Times: the ``--record`` runs took 12 min 27 s (1.0) and 20 min 10 s (1.1, with another sign-off run beside it); the
 1.2 run's time includes its wait for the sign-off lock. The checks took 10 to 18 minutes a layout.
 
 What is open
 ------------
 
-- ``make signoff`` has not run in one piece at the commit of this run; the sign-offs and checks above ran one by one
-  on its build.
+- ``make signoff`` ran in one piece on this build only, not from an empty build.
 - The ``axi_clk`` match is still made on the placement estimate, which put 1.0's ``axi_clk`` 27.1 ps after
   ``core_clk`` at SS on extraction, 2.9 ps inside the 30 ps limit. 1.1's tap brings it to 8.5 ps.
 - The worst clock-tree pin slew rose to 75.3 ps at SS against the 80 ps limit: the slew step's route estimate read

@@ -32,4 +32,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,uti
 2026-12-26-mended-rtl-2.0,2026-12-26,9dbe75a,2,signoff,2.3,0.0,6.6,0,0,23724.6,54.8,72834,mended RTL 1000 MHz grade from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO one XOR2x2 to SLVT for setup (-1.0 to +2.3 ps SS); tolerance 26.2 and 32.1 ps at FF; route 40:57 24.3 GB; make grade at 9dbe75a rebuilt byte-equal databases
 2026-12-26-mended-rtl-3.0,2026-12-26,9dbe75a,3,signoff,37.6,0.0,10.2,0,0,26268.2,53.8,80473,mended RTL three-lane derivative from synthesis; SIGNOFF PASS 29 with --record and 30 with --release; every own check passed; ECO swapped nothing; tolerance 38.7 and 31.6 ps at FF; core_clk skew 47.2 ps SS; route 53:29 26.4 GB; make lanes3 at 9dbe75a rebuilt byte-equal databases
 2026-12-26-release-1.2-mended,2026-12-26,9f8c4fd,2,signoff,33.2,0.0,2.2,0,0,23724.6,54.2,71249,release 1.2 on the mended 1.1 layout by the ECO of dce4571 (one AND2 chosen by function and proved; 4 nets on M1 to M4; M5 to M9 held); SIGNOFF PASS 29 with --record and 30 with --release; views rewritten with the port driver slew at every input (9f8c4fd); make signoff in one piece on the build: 1.0 29 / 1.1 30 / 1.2 30 / 2.0 30 / 3.0 30 with every own check passing; views-top worst +4.3 ps (was +8.1); 1 h 38 min 22 s; memory peak 26.1 GB
-2026-12-26-two-lane-skew,2026-12-26,dae980f,2,signoff,31.6,0.0,3.3,0,0,23724.6,54.2,71262,two-lane tree stage trims its branches after the slew step with branches over 256 registers split into subtrees (a269919); 1.0 from its tree stage on the mended-RTL build then the 1.1 and 1.2 ECOs; core_clk register skew 44.7 ps SS and 32.9 ps FF (was 56.9 and 32.6); SIGNOFF PASS 1.0 28/29 1.1 29/30 1.2 29/30 with --record/--release; every own check passed; tolerance 16.0 and 23.6 ps at FF (1.1 and 1.2); ECO stage judged one corner a session (62a6fc1); 1.2 edit on M1 to M5 (dae980f); 2.0 and 3.0 tree and ECO stages rerun byte-equal; route 39:53
+2026-12-26-two-lane-skew,2026-12-26,dae980f,2,signoff,31.6,0.0,3.3,0,0,23724.6,54.2,71262,two-lane tree stage trims its branches after the slew step with branches over 256 registers split into subtrees (a269919); 1.0 from its tree stage on the mended-RTL build then the 1.1 and 1.2 ECOs; core_clk register skew 44.7 ps SS and 32.9 ps FF (was 56.9 and 32.6); SIGNOFF PASS 1.0 28/29 1.1 29/30 1.2 29/30 with --record/--release; every own check passed; tolerance 16.0 and 23.6 ps at FF (1.1 and 1.2); ECO stage judged one corner a session (62a6fc1); 1.2 edit on M1 to M5 (dae980f); 2.0 and 3.0 tree and ECO stages rerun byte-equal; route 39:53; make signoff at 2a6f0ff on the build: 1.0 29 / 1.1 30 / 1.2 30 / 2.0 30 / 3.0 30 with every own check passing in 1 h 17 min 5 s, memory peak 28.3 GiB

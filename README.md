@@ -121,17 +121,19 @@ passed each). Releases 1.0, 1.1 and 1.2 were laid out again on the same build in
 every branch of more than 256 registers split into its subtrees, which took the `core_clk` skew at the registers from
 56.9 to 44.7 ps at SS. Release 1.0 was laid out from its tree stage on, then the 1.1 and 1.2 ECOs on it. The tree and
 ECO stages of 2.0 and 3.0 ran again with the changed scripts and wrote byte-equal databases, so their layouts and
-sign-offs stand. Sign-off on that build:
+sign-offs stand. Then `make signoff` ran in one piece on that build at commit 2a6f0ff. Sign-off on that build:
 
-| Release | Configuration | `--record` | `--release` | Own checks |
-|---|---|---|---|---|
-| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | all passed |
-| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
-| 1.2 | `signoff/dpd_id.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
-| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 26.2 and 32.1 ps at FF |
-| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 38.7 and 31.6 ps at FF |
+| Release | Configuration | `--record` | `--release` | `make signoff` at 2a6f0ff | Own checks |
+|---|---|---|---|---|---|
+| 1.0 | `signoff/dpd.toml` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | all passed |
+| 1.1 | `signoff/dpd_eco.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
+| 1.2 | `signoff/dpd_id.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 16.0 and 23.6 ps at FF |
+| 2.0 | `signoff/dpd_1000.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 26.2 and 32.1 ps at FF |
+| 3.0 | `signoff/dpd_lanes3.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | all passed; tolerance 38.7 and 31.6 ps at FF |
 
-The 2.0 and 3.0 rows are those of `runs/2026-12-26-mended-rtl.rst`. Every release is therefore signed off on the
+The `--record` and `--release` runs of 2.0 and 3.0 are those of `runs/2026-12-26-mended-rtl.rst`. `make signoff`
+ended with exit status 0 after 1 h 17 min 5 s, every own check passing on the five layouts, and the machine's memory
+in use peaked at 28.3 GiB with CI running beside it for its first 19 minutes. Every release is therefore signed off on the
 mended RTL with every own check passing. The 1.2 ECO adds one `AND2x2_ASAP7_75t_L` on three filler sites, which ANDs
 bit 5's register-value term with the decode of register number 0 (low at register 0), and reroutes three nets on M1
 to M5; `[frozen]` holds M6 to M9 and V5 to V9 to the 1.1 database. The earlier 1.2 script, which looked for an AND3
@@ -285,9 +287,9 @@ with `--release` too.
 
 Open at 3.0:
 
-- `make signoff` ran in one piece at commit 9f8c4fd on the mended-RTL build, whose databases it kept because their
-  inputs had not changed; it has not run from an empty build in one piece at that commit, nor in one piece since
-  the two-lane tree stage changed (`runs/2026-12-26-two-lane-skew.rst` ran its sign-offs and checks one by one). The mended-RTL run was one
+- `make signoff` ran in one piece at commit 2a6f0ff on the build of `runs/2026-12-26-two-lane-skew.rst`, whose
+  databases it kept because their inputs had not changed; it has not run from an empty build in one piece at that
+  commit. The mended-RTL run was one
   build over the commits that fixed the flow, with one detailed route and at most two sign-off runs at a time, and the
   machine's memory in use peaked at 31.4 GiB (`runs/2026-12-26-mended-rtl.rst`). Start it early in a session, as
   `scripts/watch_memory.sh build/release_memory.log make signoff`. Where it can't run side by
@@ -371,7 +373,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/` hold
 committed.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. On a fresh clone at commit
-5c1f5d1 with an empty home folder, `.ci/run` passed in 13 min 3 s on this machine.
+2a6f0ff with an empty home folder, `.ci/run` passed in 19 min 10 s on this machine, with `make signoff` running
+beside it.
 
 | Command | What it does |
 |---|---|
