@@ -118,8 +118,8 @@ found five faults of the flow with the new netlists, each fixed while it went on
 piece on its build at commit 9f8c4fd (`runs/2026-12-26-release-1.2-mended.rst`), with SIGNOFF PASS on both (30
 passed each). Releases 1.0, 1.1 and 1.2 were laid out again on the same build in the run recorded in
 `runs/2026-12-26-two-lane-skew.rst`: its two-lane tree stage trims the clock tree after the clock-slew step, with
-every branch of more than 256 registers split into its subtrees, which took the `core_clk` skew at the registers from
-56.9 to 44.7 ps at SS. Release 1.0 was laid out from its tree stage on, then the 1.1 and 1.2 ECOs on it. The tree and
+every branch of more than 256 registers split into its subtrees, which holds the `core_clk` skew at the registers to
+44.7 ps at SS. Release 1.0 was laid out from its tree stage on, then the 1.1 and 1.2 ECOs on it. The tree and
 ECO stages of 2.0 and 3.0 ran again with the changed scripts and wrote byte-equal databases, so their layouts and
 sign-offs stand. Then `make signoff` ran in one piece on that build at commit 2a6f0ff. Sign-off on that build:
 
